@@ -91,7 +91,9 @@ Every pass forms its sums exactly, then rounds and saturates:
 
 The forward passes never saturate, because the row pass output stays within
 11,584 and the column pass output within 32,760. The inverse passes can
-saturate for level patterns that no residual produces.
+saturate only for level patterns that no residual produces: for levels
+from any residual the inverse column output stays within 12,559 and the
+inverse row output within 6,683.
 
 2.5 Quantization
 ----------------
@@ -100,7 +102,8 @@ Every coefficient of a tile uses the tile's QP, 0 to 51. The reciprocal table
 holds ``R[qp] = min(65535, round(65536 * 2^(-qp/6)))``. With the dead zone
 ``DZ`` (``QUANT.DEAD_ZONE``, 0 to 255):
 
-* ``m = min(32767, (|F| * R[qp] + DZ * 256) >> 16)``
+* ``m = min(32767, (|F| * R[qp] + DZ * 256) >> 16)``, where the clip is
+  never reached from a residual, since ``|F|`` stays within 32,753
 * ``L = -m`` if ``F < 0``, else ``m``
 
 ``DZ = 128`` rounds to nearest. The reset value 85 rounds up from about two
@@ -122,14 +125,17 @@ qp    +0     +1     +2     +3     +4     +5
 
 For rate control the quantizer also forms, for each tile ``t``, the number
 of nonzero levels ``nz(t)`` (0 to 64), the sum of magnitudes ``msum(t)``, and
-the bit estimate ``est(t) = min(65535, 2 nz(t) + msum(t))``.
+the bit estimate ``est(t) = min(65535, 2 nz(t) + msum(t))``. ``msum`` needs
+21 bits.
 
 2.6 Inverse quantization
 ------------------------
 
 The scale table holds ``Q[qp] = round(64 * 2^(qp/6))``, which is given in the
 following table. Each level is dequantized as ``D = sat16((L * Q[qp] + 32)
->> 6)``.
+>> 6)``. The saturation is reached by real residuals, because ``R[qp] *
+Q[qp]`` exceeds 2^22 at some QPs (at QP 1 a level of 29,179 gives 32,826
+before the clip), and at high QP with a large dead zone.
 
 ====  =====  =====  =====  =====  =====  =====
 qp    +0     +1     +2     +3     +4     +5
@@ -179,7 +185,9 @@ within each frame. The rule reads the frame's captured settings: ``RC_EN``,
 ``QP_INIT``, ``QP_MIN`` and ``QP_MAX`` (each taken as at most 51),
 ``ROW_BUDGET`` (unsigned 20 bits) and ``ROW_TILES`` (unsigned 10 bits).
 
-With ``RC_EN`` low, every tile of the frame uses ``QP_INIT``. With ``RC_EN``
+With ``RC_EN`` low, every tile of the frame uses ``QP_INIT``. ``QP_INIT`` is
+not clamped to ``QP_MIN`` and ``QP_MAX``, and where ``QP_MIN`` exceeds
+``QP_MAX`` the clamp below gives ``QP_MAX``. With ``RC_EN``
 high:
 
 * ``QP(0) = QP(1) = QP_INIT``.
@@ -201,7 +209,9 @@ the counts of tiles up to ``n - 16``. It is latched when tile ``n``'s first
 coefficient enters the quantizer, and travels with the tile to the inverse
 quantizer and the level store's QP table. The back end of tile ``n`` does
 not start until the count of tile ``n - 16`` has arrived (counted over all
-frames since reset), so the count is always there when it is needed.
+frames since reset), so the count is always there when it is needed. The
+tile numbers ``n`` in the rule count within the frame, so corrections use
+only counts of the same frame.
 
 4 Pipeline
 ==========
