@@ -38,7 +38,10 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=stalls +seed=11", "+test=backpressure +seed=12",
+                 "+test=core_reset +seed=13", "+test=apb_reset +seed=14", "+test=apb_regs +seed=15",
+                 "+test=frames +seed=16", "+test=ratectl +seed=17", "+test=extremes +seed=18",
+                 "+test=apb_core_reset +seed=19"]
   },
   "spec": "doc/spec.rst",
   "model": "model/elenc_model.py",

@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------
+# detail_place.tcl    repair, legalization and placement reports
+# ----------------------------------------------------------------------
+
+source flow/setup.tcl
+
+read_db $results/3_1_global_place.odb
+read_sdc $func_sdc
+
+# Scan enable and test mode stay free while placing, so that their nets
+# are buffered and shift paths are repaired too. The reports hold them
+# at their functional values again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# ----------------------------------------------------------------------
+# repair
+# ----------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement
+
+# ----------------------------------------------------------------------
+# reports
+# ----------------------------------------------------------------------
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+
+utl::teeFileBegin $reports/3_place_timing.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_design_area
+utl::teeFileEnd
+
+utl::redirectFileBegin $reports/3_place_paths.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1
+utl::redirectFileEnd
+
+utl::redirectFileBegin $reports/3_place_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+
+# threshold mix, taps left out
+set cells 0
+set slvt  0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set mix [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+set file [open $reports/3_place_vt.rpt w]
+puts $file $mix
+close $file
+puts $mix
+
+# buffers added since global placement join the supply nets
+global_connect
+write_db $results/3_place.odb

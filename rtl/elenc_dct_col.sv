@@ -1,0 +1,197 @@
+// ----------------------------------------------------------------------
+// elenc_dct_col.sv    forward 8-point DCT column pass
+// ----------------------------------------------------------------------
+
+module elenc_dct_col
+  import elenc_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                in_valid,
+  input  logic [3:0]          in_index,
+  input  logic [8*16-1:0]     in_data,
+  output logic                out_valid,
+  output logic [3:0]          out_index,
+  output logic [LANES*16-1:0] out_data
+);
+
+  logic signed [14:0] sample [8];
+  logic signed [15:0] even   [4];
+  logic signed [15:0] odd    [4];
+  logic signed [16:0] even_sum [2];
+
+  logic               phase;
+  logic signed [17:0] dc_term;
+  logic signed [16:0] rotate_a;
+  logic signed [16:0] rotate_b;
+  logic signed [15:0] odd_pick [2][4];
+
+  logic signed [17:0] pick_dc;
+  logic signed [16:0] pick_rotate_a;
+  logic signed [16:0] pick_rotate_b;
+  logic signed [15:0] pick_odd [2][4];
+  carry_save_t        odd_product [2];
+  carry_save_t        rotate_product;
+  carry_save_t        dc_product;
+
+  logic [28:0]        dc_sum;
+  logic [28:0]        dc_carry;
+  logic [28:0]        rotate_sum;
+  logic [28:0]        rotate_carry;
+  logic [28:0]        odd_sum   [2];
+  logic [28:0]        odd_carry [2];
+  logic [28:0]        total     [4];
+
+  logic [1:0]         stage_valid;
+  logic [3:0]         stage_index [2];
+
+  // ====================================================================
+  // Butterflies and phase selection
+  // ====================================================================
+
+  // Row pass results stay within 15 bits, so the sign bit of each input
+  // word carries no information and is dropped.
+  //
+  // Phase 0 forms v = 0..3 and phase 1 v = 4..7. Each odd lane keeps
+  // its four constants and takes the inputs in a phase order. The
+  // selection sits ahead of the first register, so the product stage
+  // is free of the phase fanout.
+  assign phase = in_index[0];
+
+  always_comb begin
+    for (int y = 0; y < 8; y++) begin
+      sample[y] = in_data[16*y +: 15];
+    end
+
+    for (int y = 0; y < 4; y++) begin
+      even[y] = 16'(sample[y]) + 16'(sample[7-y]);
+      odd[y]  = 16'(sample[y]) - 16'(sample[7-y]);
+    end
+
+    even_sum[0] = 17'(even[0]) + 17'(even[3]);
+    even_sum[1] = 17'(even[1]) + 17'(even[2]);
+
+    dc_term = phase ? 18'(even_sum[0]) - 18'(even_sum[1])
+                    : 18'(even_sum[0]) + 18'(even_sum[1]);
+
+    rotate_a = phase ? 17'(even[2]) - 17'(even[1]) : 17'(even[0]) - 17'(even[3]);
+    rotate_b = phase ? 17'(even[0]) - 17'(even[3]) : 17'(even[1]) - 17'(even[2]);
+
+    // v = 1 and v = 5
+    odd_pick[0][0] = phase ? ~odd[1] : odd[0];
+    odd_pick[0][1] = phase ?  odd[3] : odd[1];
+    odd_pick[0][2] = phase ?  odd[0] : odd[2];
+    odd_pick[0][3] = phase ?  odd[2] : odd[3];
+
+    // v = 3 and v = 7
+    odd_pick[1][0] = phase ? ~odd[3] : ~odd[2];
+    odd_pick[1][1] = phase ?  odd[2] :  odd[0];
+    odd_pick[1][2] = phase ? ~odd[1] : ~odd[3];
+    odd_pick[1][3] = phase ?  odd[0] : ~odd[1];
+  end
+
+  always_ff @(posedge clk) begin
+    pick_dc       <= dc_term;
+    pick_rotate_a <= rotate_a;
+    pick_rotate_b <= rotate_b;
+    pick_odd      <= odd_pick;
+  end
+
+  // ====================================================================
+  // Products
+  // ====================================================================
+
+  // A negated input is taken as its complement, and the missing
+  // constant enters the carry-save sum as a fifth term together with
+  // the rounding.
+  always_comb begin
+    dc_product     = carry_save_product({32'(pick_dc), 32'd2048, 32'd0, 32'd0, 32'd0},
+                                        {16'(COS_4), 16'd1, 16'd0, 16'd0, 16'd0});
+    rotate_product = carry_save_product({32'(pick_rotate_a), 32'(pick_rotate_b), 32'd2048, 32'd0, 32'd0},
+                                        {16'(COS_2), 16'(COS_6), 16'd1, 16'd0, 16'd0});
+
+    odd_product[0] = carry_save_product({32'(pick_odd[0][0]), 32'(pick_odd[0][1]),
+                                          32'(pick_odd[0][2]), 32'(pick_odd[0][3]),
+                                          stage_index[0][0] ? 32'(2048 + COS_1) : 32'd2048},
+                                        {16'(COS_1), 16'(COS_3), 16'(COS_5), 16'(COS_7), 16'd1});
+    odd_product[1] = carry_save_product({32'(pick_odd[1][0]), 32'(pick_odd[1][1]),
+                                          32'(pick_odd[1][2]), 32'(pick_odd[1][3]),
+                                          stage_index[0][0] ? 32'(2048 + COS_1 + COS_5)
+                                                            : 32'(2048 + COS_1 + COS_5 + COS_7)},
+                                        {16'(COS_1), 16'(COS_3), 16'(COS_5), 16'(COS_7), 16'd1});
+  end
+
+  always_ff @(posedge clk) begin
+    dc_sum       <= dc_product.sum[28:0];
+    dc_carry     <= dc_product.carry[28:0];
+    rotate_sum   <= rotate_product.sum[28:0];
+    rotate_carry <= rotate_product.carry[28:0];
+    for (int lane = 0; lane < 2; lane++) begin
+      odd_sum[lane]   <= odd_product[lane].sum[28:0];
+      odd_carry[lane] <= odd_product[lane].carry[28:0];
+    end
+  end
+
+  // ====================================================================
+  // Sums and rounding
+  // ====================================================================
+
+  // Inputs within the row pass limit keep every result within 32,761,
+  // so the result needs no saturation.
+  always_comb begin
+    total[0] = dc_sum + dc_carry;
+    total[1] = odd_sum[0] + odd_carry[0];
+    total[2] = rotate_sum + rotate_carry;
+    total[3] = odd_sum[1] + odd_carry[1];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      out_data[16*k +: 16] <= total[k][27:12];
+    end
+  end
+
+  // ====================================================================
+  // Beat tracking
+  // ====================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 2'd0;
+      out_valid   <= 1'b0;
+    end else begin
+      stage_valid <= {stage_valid[0], in_valid};
+      out_valid   <= stage_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_index[0] <= in_index;
+    stage_index[1] <= stage_index[0];
+    out_index      <= stage_index[1];
+  end
+
+  // ====================================================================
+  // Checks
+  // ====================================================================
+
+  function automatic logic within_row_limit(logic [8*16-1:0] line);
+    logic               in_limit;
+    logic signed [15:0] value;
+    in_limit = 1'b1;
+    for (int y = 0; y < 8; y++) begin
+      value = line[16*y +: 16];
+      if (value > 16'(ROW_PASS_LIMIT) || value < -16'(ROW_PASS_LIMIT)) begin
+        in_limit = 1'b0;
+      end
+    end
+    return in_limit;
+  endfunction
+
+  // inputs within the row pass limit
+  assert property (@(posedge clk) disable iff (!rst_n)
+    in_valid |-> within_row_limit(in_data));
+
+endmodule

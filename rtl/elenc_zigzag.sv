@@ -1,0 +1,147 @@
+// ----------------------------------------------------------------------
+// elenc_zigzag.sv    double-buffered zigzag reorder array
+// ----------------------------------------------------------------------
+
+module elenc_zigzag
+  import elenc_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_enable,
+  input  logic                in_valid,
+  input  logic [3:0]          in_index,
+  input  logic [LANES*16-1:0] in_data,
+  input  logic [5:0]          in_qp,
+  output logic                zz_valid,
+  output logic [3:0]          zz_index,
+  output logic [LANES*16-1:0] zz_data,
+  output logic [5:0]          zz_qp
+);
+
+  localparam int WIDTH = 16;
+
+  // scan position of coefficient 8 v + u
+  function automatic int scan_position(int coefficient);
+    int position;
+    position = 0;
+    for (int p = 0; p < 64; p++) begin
+      if (scan_coefficient(p) == coefficient) begin
+        position = p;
+      end
+    end
+    return position;
+  endfunction
+
+  logic               write_bank;
+  logic               tile_done;
+  logic               reading;
+  logic [3:0]         read_beat;
+  logic               read_clk;
+  logic [WIDTH-1:0]   word    [2][64];
+  logic [5:0]         qp_bank [2];
+  logic [LANES*WIDTH-1:0] read_word;
+
+  // ====================================================================
+  // Write
+  // ====================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_bank <= 1'b0;
+      tile_done  <= 1'b0;
+    end else begin
+      tile_done <= in_valid && in_index == 4'd15;
+      if (in_valid && in_index == 4'd15) begin
+        write_bank <= !write_bank;
+      end
+    end
+  end
+
+  // Words are stored by scan position. Input beat w lane k is
+  // coefficient v = 4 (w mod 2) + k, u = w / 2, so the four words that
+  // one beat writes share a clock gate and each word has one source.
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar w = 0; w < TILE_BEATS; w++) begin : g_beat
+      logic beat_enable;
+      logic beat_clk;
+
+      assign beat_enable = in_valid && in_index == 4'(w) && write_bank == 1'(b);
+
+      elenc_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (beat_enable),
+        .test_enable (test_enable),
+        .gated_clk   (beat_clk)
+      );
+
+      for (genvar k = 0; k < LANES; k++) begin : g_lane
+        localparam int POSITION = scan_position(8 * (LANES * (w % 2) + k) + w / 2);
+
+        logic [WIDTH-1:0] stored;
+
+        always_ff @(posedge beat_clk) begin
+          stored <= in_data[WIDTH*k +: WIDTH];
+        end
+
+        assign word[b][POSITION] = stored;
+      end
+
+      if (w == 0) begin : g_qp
+        logic [5:0] stored;
+
+        always_ff @(posedge beat_clk) begin
+          stored <= in_qp;
+        end
+
+        assign qp_bank[b] = stored;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Read
+  // ====================================================================
+
+  // read the finished bank from the cycle after its last write
+  assign reading   = tile_done || (zz_valid && zz_index != 4'd15);
+  assign read_beat = tile_done ? 4'd0 : zz_index + 4'd1;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_read_lane
+    assign read_word[WIDTH*k +: WIDTH] = word[!write_bank][LANES*read_beat + k];
+  end
+
+  elenc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reading),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    zz_data <= read_word;
+    zz_qp   <= qp_bank[!write_bank];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zz_valid <= 1'b0;
+      zz_index <= 4'd0;
+    end else begin
+      zz_valid <= reading;
+      if (reading) begin
+        zz_index <= read_beat;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Checks
+  // ====================================================================
+
+  // a bank changes hands only after its last read
+  assert property (@(posedge clk) disable iff (!rst_n)
+    in_valid && in_index == 4'd15 |-> !reading || read_beat == 4'd15);
+
+endmodule

@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------
+# check_constraints.tcl    constraints and supply of a placed database
+# ----------------------------------------------------------------------
+
+# Run as: CHECK_DB=placed.odb CHECK_SDC=mode.sdc openroad -exit scripts/check_constraints.tcl
+# Fails on any warning while the SDC is read (a name that matches
+# nothing among them), on an unconstrained endpoint, a register without
+# a clock, a combinational loop, and on a supply net that does not reach
+# every instance.
+source flow/setup.tcl
+read_db $::env(CHECK_DB)
+
+set failures 0
+
+# ----------------------------------------------------------------------
+# constraints
+# ----------------------------------------------------------------------
+utl::teeStringBegin
+read_sdc $::env(CHECK_SDC)
+set messages [utl::teeStringEnd]
+set warnings [regexp -all -line -inline {^.*(WARNING|ERROR).*$} $messages]
+if {[llength $warnings]} {
+  puts "FAIL  [llength $warnings] warnings while reading $::env(CHECK_SDC)"
+  incr failures
+} else {
+  puts "pass  $::env(CHECK_SDC) read without warnings"
+}
+
+# Scan inputs stay open until the chains are stitched, and an open input
+# is no endpoint that a constraint can reach.
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock -generated_clocks
+set report [utl::teeStringEnd]
+set open_scan 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set scan_in [$inst findITerm SI]
+  if {$scan_in ne "NULL" && [$scan_in getNet] eq "NULL"} {
+    incr open_scan
+  }
+}
+set reported_scan [llength [regexp -all -line -inline {^  \S+/SI$} $report]]
+set reported      [llength [regexp -all -line -inline {^  \S+$} $report]]
+set unconstrained [expr {$reported - min($reported_scan, $open_scan)}]
+if {$unconstrained} {
+  puts "FAIL  $unconstrained pins reported by check_setup"
+  incr failures
+} else {
+  puts "pass  check_setup clean, $open_scan open scan inputs left for stitching"
+}
+
+# ----------------------------------------------------------------------
+# supply
+# ----------------------------------------------------------------------
+# Cells are not yet legal on the rows, so the grid is checked as a
+# floorplan. check_floorplan.tcl checks that every supply pin is joined.
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    puts "FAIL  $net: $message"
+    incr failures
+  } else {
+    puts "pass  $net grid reaches every instance"
+  }
+}
+
+if {$failures} {
+  puts "CONSTRAINTS FAIL: $failures checks"
+  exit 1
+}
+puts "CONSTRAINTS PASS"

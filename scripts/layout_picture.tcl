@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------
+# layout_picture.tcl    shapes of a placed database for the picture
+# ----------------------------------------------------------------------
+
+# Writes one shape a line, in um: die, channel, keepout, macro, pin, and
+# cell with the top-level unit that holds it.
+read_db $::env(LAYOUT_DB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set out   [open $::env(LAYOUT_SHAPES) w]
+
+proc box_line {kind name box} {
+  global dbu
+  return [format "%s %s %.3f %.3f %.3f %.3f" $kind $name \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+puts $out [box_line die - [$block getDieArea]]
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+    puts $out [box_line channel M7 [$obstruction getBBox]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  puts $out [box_line keepout - [$blockage getBBox]]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    puts $out [box_line macro [$master getName] [$inst getBBox]]
+  } elseif {[$inst isPlaced]} {
+    set name [$inst getName]
+    set unit [lindex [split $name /] 0]
+    if {$unit eq $name || [$master getType] eq "CORE_WELLTAP"} {
+      set unit top
+    }
+    puts $out [box_line cell $unit [$inst getBBox]]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    puts $out [box_line pin [$bterm getName] [$pin getBBox]]
+  }
+}
+close $out
