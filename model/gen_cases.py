@@ -496,6 +496,12 @@ def ratectl_case():
     require([r.qp for r in case.results[-6:]] == [20, 21, 21, 21, 21, 22],
             "ratectl: thresholds not met")
 
+    # a frame on the registers' reset values, which the bench can offer in
+    # the first cycle after a core reset
+    case.frame(model.FrameSettings())
+    for n in range(10):
+        case.tile(textured(200), row_start=n == 0, bits=bursty)
+
     qps = [result.qp for result in case.results]
     steps = {b - a for a, b in zip(qps, qps[1:])}
     require({-1, 1} <= steps, "ratectl: QP does not move both ways")
@@ -507,7 +513,7 @@ def ratectl_case():
         model.Tile(t.src, t.base, t.comp, t.row_start, t.frame_start,
                    result.estimate)
         for t, result in zip(frame.tiles, case.results[first:])])
-        for frame, first in zip(case.frames, (0, 60, 120))]
+        for frame, first in zip(case.frames, (0, 60, 120, 142))]
     require(outputs(model.run_case(case.curves, honest))
             != outputs(case.results), "ratectl: counts have no effect")
     return case
