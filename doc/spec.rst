@@ -280,7 +280,7 @@ between tiles. A read lane therefore selects among 16 fixed positions.
 4.3 Latency
 -----------
 
-The latency is 72 cycles, from the edge at which beat 0 of a tile is
+The latency is 68 cycles, from the edge at which beat 0 of a tile is
 transferred on both ``src_`` and ``base_`` to the edge at which beat 0 of its
 reconstruction is transferred on ``rec_``, when the other beats follow in
 consecutive cycles and ``rec_ready`` is high. It is the same for every tile
@@ -289,22 +289,17 @@ under these conditions. The stages are given in the following table.
 ==========================================  ======
 Stage                                       Cycles
 ==========================================  ======
-input registers and SRAM write              2
-SRAM read and pairing                       3
+pin register, SRAM write and read of a row  3
 mapping and residual                        5
-forward row pass                            5
+forward row pass                            4
 forward transposition fill                  16
-forward column pass                         5
-quantization and inverse quantization       5
-inverse column pass                         5
-inverse transposition fill                  16
-inverse row pass                            5
-prediction add and clip                     2
-output SRAM and output register             3
-total                                       72
+back end, to the inverse row pass output    35
+prediction add, output SRAM, output         5
+register and transfer
+total                                       68
 ==========================================  ======
 
-The bound is five tile periods, 80 cycles, so 8 cycles are spare. The two
+The bound is five tile periods, 80 cycles, so 12 cycles are spare. The two
 transposition fills take 32 cycles because each array must hold a whole
 tile before its first read.
 

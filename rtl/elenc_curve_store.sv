@@ -70,16 +70,16 @@ module elenc_curve_store (
 
   // access sequence
   // A tile read in the store cycle replaces the curve register, so the
-  // piece write starts over from its read.
+  // piece write starts over from its read. An access dropped by a reset
+  // of the APB side simply runs out through the hold cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_state <= ACCESS_IDLE;
     end else begin
       case (access_state)
-        ACCESS_IDLE: if (access_read)     access_state <= ACCESS_LOAD;
-        ACCESS_LOAD: if (access_request)  access_state <= ACCESS_HOLD;
-                     else                 access_state <= ACCESS_IDLE;
-        default:                          access_state <= ACCESS_IDLE;
+        ACCESS_IDLE: if (access_read) access_state <= ACCESS_LOAD;
+        ACCESS_LOAD:                  access_state <= ACCESS_HOLD;
+        default:                      access_state <= ACCESS_IDLE;
       endcase
     end
   end

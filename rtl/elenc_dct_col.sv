@@ -52,12 +52,10 @@ module elenc_dct_col
   // ====================================================================
 
   // Row pass results stay within 15 bits, so the sign bit of each input
-  // word carries no information and is dropped.
-  //
-  // Phase 0 forms v = 0..3 and phase 1 v = 4..7. Each odd lane keeps
-  // its four constants and takes the inputs in a phase order. The
-  // selection sits ahead of the first register, so the product stage
-  // is free of the phase fanout.
+  // word carries no information and is dropped. Phase 0 forms v = 0..3
+  // and phase 1 v = 4..7. Each odd lane keeps its four constants and
+  // takes the inputs in a phase order. The selection sits ahead of the
+  // first register, so the product stage is free of the phase fanout.
   assign phase = in_index[0];
 
   always_comb begin
@@ -104,22 +102,24 @@ module elenc_dct_col
   // ====================================================================
 
   // A negated input is taken as its complement, and the missing
-  // constant enters the carry-save sum as a fifth term together with
+  // constant enters the carry-save sum as an extra term together with
   // the rounding.
   always_comb begin
-    dc_product     = carry_save_product({32'(pick_dc), 32'd2048, 32'd0, 32'd0, 32'd0},
+    dc_product     = carry_save_product({32'(pick_dc), 32'd2048, 32'd0, 32'd0, 32'd0}, 18,
                                         {16'(COS_4), 16'd1, 16'd0, 16'd0, 16'd0});
-    rotate_product = carry_save_product({32'(pick_rotate_a), 32'(pick_rotate_b), 32'd2048, 32'd0, 32'd0},
+    rotate_product = carry_save_product({32'(pick_rotate_a), 32'(pick_rotate_b),
+                                          32'd2048, 32'd0, 32'd0}, 17,
                                         {16'(COS_2), 16'(COS_6), 16'd1, 16'd0, 16'd0});
 
     odd_product[0] = carry_save_product({32'(pick_odd[0][0]), 32'(pick_odd[0][1]),
                                           32'(pick_odd[0][2]), 32'(pick_odd[0][3]),
-                                          stage_index[0][0] ? 32'(2048 + COS_1) : 32'd2048},
+                                          stage_index[0][0] ? 32'(2048 + COS_1) : 32'd2048}, 16,
                                         {16'(COS_1), 16'(COS_3), 16'(COS_5), 16'(COS_7), 16'd1});
     odd_product[1] = carry_save_product({32'(pick_odd[1][0]), 32'(pick_odd[1][1]),
                                           32'(pick_odd[1][2]), 32'(pick_odd[1][3]),
                                           stage_index[0][0] ? 32'(2048 + COS_1 + COS_5)
                                                             : 32'(2048 + COS_1 + COS_5 + COS_7)},
+                                        16,
                                         {16'(COS_1), 16'(COS_3), 16'(COS_5), 16'(COS_7), 16'd1});
   end
 
@@ -177,21 +177,10 @@ module elenc_dct_col
   // Checks
   // ====================================================================
 
-  function automatic logic within_row_limit(logic [8*16-1:0] line);
-    logic               in_limit;
-    logic signed [15:0] value;
-    in_limit = 1'b1;
-    for (int y = 0; y < 8; y++) begin
-      value = line[16*y +: 16];
-      if (value > 16'(ROW_PASS_LIMIT) || value < -16'(ROW_PASS_LIMIT)) begin
-        in_limit = 1'b0;
-      end
-    end
-    return in_limit;
-  endfunction
-
   // inputs within the row pass limit
-  assert property (@(posedge clk) disable iff (!rst_n)
-    in_valid |-> within_row_limit(in_data));
+  for (genvar y = 0; y < 8; y++) begin : g_limit
+    row_pass_limit : assert property (@(posedge clk) disable iff (!rst_n)
+      in_valid |-> 16'(in_data[16*y +: 16] + 16'(ROW_PASS_LIMIT)) <= 16'(2 * ROW_PASS_LIMIT));
+  end
 
 endmodule

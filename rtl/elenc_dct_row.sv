@@ -112,17 +112,17 @@ module elenc_dct_row
     odd_pick[1][3] = phase ?  line_odd[0] : ~line_odd[1];
 
     rotate_product = carry_save_product({32'(rotate_a), 32'(rotate_b),
-                                          phase ? 32'(2048 + COS_2) : 32'd2048, 32'd0, 32'd0},
+                                          phase ? 32'(2048 + COS_2) : 32'd2048, 32'd0, 32'd0}, 15,
                                         {16'(COS_2), 16'(COS_6), 16'd1, 16'd0, 16'd0});
 
     odd_product[0] = carry_save_product({32'(odd_pick[0][0]), 32'(odd_pick[0][1]),
                                           32'(odd_pick[0][2]), 32'(odd_pick[0][3]),
-                                          phase ? 32'(2048 + COS_1) : 32'd2048},
+                                          phase ? 32'(2048 + COS_1) : 32'd2048}, 14,
                                         {16'(COS_1), 16'(COS_3), 16'(COS_5), 16'(COS_7), 16'd1});
     odd_product[1] = carry_save_product({32'(odd_pick[1][0]), 32'(odd_pick[1][1]),
                                           32'(odd_pick[1][2]), 32'(odd_pick[1][3]),
                                           phase ? 32'(2048 + COS_1 + COS_5)
-                                                : 32'(2048 + COS_1 + COS_5 + COS_7)},
+                                                : 32'(2048 + COS_1 + COS_5 + COS_7)}, 14,
                                         {16'(COS_1), 16'(COS_3), 16'(COS_5), 16'(COS_7), 16'd1});
   end
 

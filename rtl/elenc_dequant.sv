@@ -36,16 +36,11 @@ module elenc_dequant
   // in the product stage itself
   assign scale = dequant_scale(in_qp);
 
-  // L * Q + 32 as a carry-save pair of the bit rows of Q
+  // L * Q + 32 as a carry-save pair
   always_comb begin
-    logic [MAX_ROWS-1:0][31:0] row;
     for (int k = 0; k < LANES; k++) begin
-      row = '0;
-      for (int b = 0; b < 15; b++) begin
-        row[b] = scale[b] ? 32'(signed'(in_data[16*k +: 16])) << b : 32'd0;
-      end
-      row[15]    = 32'd32;
-      product[k] = carry_save_reduce(row, 16);
+      product[k] = carry_save_multiply(32'(signed'(in_data[16*k +: 16])), 16, {3'b000, scale}, 8,
+                                       32'd32);
     end
   end
 
@@ -102,8 +97,7 @@ module elenc_dequant
   // Checks
   // ====================================================================
 
-  // QP within the table
-  assert property (@(posedge clk) disable iff (!rst_n)
+  qp_in_table : assert property (@(posedge clk) disable iff (!rst_n)
     in_valid |-> in_qp < 6'(QP_COUNT));
 
 endmodule

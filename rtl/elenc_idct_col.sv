@@ -22,6 +22,10 @@ module elenc_idct_col
   logic               delay_valid;
   logic [3:0]         delay_index;
   logic [8*16-1:0]    line;
+  logic signed [16:0] outer_sum;
+  logic signed [16:0] outer_difference;
+  logic signed [16:0] held_sum;
+  logic signed [16:0] held_difference;
   logic signed [15:0] coefficient [8];
   logic               phase;
   logic signed [15:0] even_pick [2][2];
@@ -64,6 +68,16 @@ module elenc_idct_col
   assign phase = delay_index[0];
   assign line  = phase ? {first_delay, second_delay} : {in_data, first_delay};
 
+  // D0 + D4 and D0 - D4 of phase 1 are those of phase 0 one cycle later,
+  // so they are held rather than selected ahead of the adder.
+  assign outer_sum        = 17'(signed'(first_delay[15:0])) + 17'(signed'(in_data[15:0]));
+  assign outer_difference = 17'(signed'(first_delay[15:0])) - 17'(signed'(in_data[15:0]));
+
+  always_ff @(posedge clk) begin
+    held_sum        <= outer_sum;
+    held_difference <= outer_difference;
+  end
+
   // ====================================================================
   // Phase selection and products
   // ====================================================================
@@ -99,21 +113,23 @@ module elenc_idct_col
     // The even sums carry the rounding plus one and the odd sums minus
     // one, so that an odd sum is negated by complementing its pair. The
     // last term also restores the constants of complemented inputs.
-    even_product[0] = carry_save_product({32'(coefficient[0]) + 32'(coefficient[4]),
+    even_product[0] = carry_save_product({phase ? 32'(held_sum) : 32'(outer_sum),
                                            32'(even_pick[0][0]), 32'(even_pick[0][1]),
-                                           phase ? 32'(2049 + COS_2 + COS_6) : 32'd2049, 32'd0},
+                                           phase ? 32'(2049 + COS_2 + COS_6) : 32'd2049, 32'd0}, 17,
                                          {16'(COS_4), 16'(COS_2), 16'(COS_6), 16'd1, 16'd0});
-    even_product[1] = carry_save_product({32'(coefficient[0]) - 32'(coefficient[4]),
+    even_product[1] = carry_save_product({phase ? 32'(held_difference) : 32'(outer_difference),
                                            32'(even_pick[1][0]), 32'(even_pick[1][1]),
                                            phase ? 32'(2049 + COS_6) : 32'(2049 + COS_2), 32'd0},
+                                         17,
                                          {16'(COS_4), 16'(COS_6), 16'(COS_2), 16'd1, 16'd0});
     odd_product[0]  = carry_save_product({32'(odd_pick[0][0]), 32'(odd_pick[0][1]),
                                            32'(odd_pick[0][2]), 32'(odd_pick[0][3]),
-                                           phase ? 32'(COS_1 + COS_5 - 1) : 32'hffffffff},
+                                           phase ? 32'(COS_1 + COS_5 - 1) : 32'hffffffff}, 16,
                                          {16'(COS_1), 16'(COS_3), 16'(COS_5), 16'(COS_7), 16'd1});
     odd_product[1]  = carry_save_product({32'(odd_pick[1][0]), 32'(odd_pick[1][1]),
                                            32'(odd_pick[1][2]), 32'(odd_pick[1][3]),
                                            phase ? 32'(COS_1 - 1) : 32'(COS_1 + COS_5 + COS_7 - 1)},
+                                         16,
                                          {16'(COS_1), 16'(COS_3), 16'(COS_5), 16'(COS_7), 16'd1});
   end
 

@@ -83,19 +83,21 @@ module elenc_idct_row
     // last term also restores the constants of complemented inputs.
     even_product[0] = carry_save_product({32'(coefficient[0]) + 32'(coefficient[4]),
                                            32'(even_pick[0][0]), 32'(even_pick[0][1]),
-                                           phase ? 32'(2049 + COS_2 + COS_6) : 32'd2049, 32'd0},
+                                           phase ? 32'(2049 + COS_2 + COS_6) : 32'd2049, 32'd0}, 17,
                                          {16'(COS_4), 16'(COS_2), 16'(COS_6), 16'd1, 16'd0});
     even_product[1] = carry_save_product({32'(coefficient[0]) - 32'(coefficient[4]),
                                            32'(even_pick[1][0]), 32'(even_pick[1][1]),
                                            phase ? 32'(2049 + COS_6) : 32'(2049 + COS_2), 32'd0},
+                                         17,
                                          {16'(COS_4), 16'(COS_6), 16'(COS_2), 16'd1, 16'd0});
     odd_product[0]  = carry_save_product({32'(odd_pick[0][0]), 32'(odd_pick[0][1]),
                                            32'(odd_pick[0][2]), 32'(odd_pick[0][3]),
-                                           phase ? 32'(COS_1 + COS_5 - 1) : 32'hffffffff},
+                                           phase ? 32'(COS_1 + COS_5 - 1) : 32'hffffffff}, 16,
                                          {16'(COS_1), 16'(COS_3), 16'(COS_5), 16'(COS_7), 16'd1});
     odd_product[1]  = carry_save_product({32'(odd_pick[1][0]), 32'(odd_pick[1][1]),
                                            32'(odd_pick[1][2]), 32'(odd_pick[1][3]),
                                            phase ? 32'(COS_1 - 1) : 32'(COS_1 + COS_5 + COS_7 - 1)},
+                                         16,
                                          {16'(COS_1), 16'(COS_3), 16'(COS_5), 16'(COS_7), 16'd1});
   end
 

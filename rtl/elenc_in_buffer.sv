@@ -140,15 +140,14 @@ module elenc_in_buffer (
 
   // ready
   // Each count adds the beat in the pin register and the one that the
-  // present ready can still bring, so bit 7 set means no room for more.
-  // Base beats are held to 128 in flight up to the rec_ port, which
-  // also bounds the base buffer.
+  // present ready can still bring, so bit 7 set means no room. The base
+  // count runs up to the rec_ port, which also bounds the base buffer.
   assign src_room  = src_pending + 8'(src_take) + 8'(src_ready);
   assign base_room = base_accepted - rec_delivered + 8'(base_take) + 8'(base_ready);
 
-  // The readies rest high in reset and are gated by the reset itself, so
-  // they fall at the edge where the core enters reset and are high in
-  // the first cycle after it leaves.
+  // The readies rest high in reset and are gated by it, so they fall at
+  // the edge where the core enters reset and are high right after it
+  // leaves.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       src_ready_held  <= 1'b1;
@@ -232,6 +231,10 @@ module elenc_in_buffer (
 
   src_buffer_bound : assert property (@(posedge clk) disable iff (!rst_n)
     src_pending <= 8'd128);
+
+  no_read_of_write : assert property (@(posedge clk) disable iff (!rst_n)
+    read_beat |-> (!src_take || src_write_pointer != read_pointer) &&
+                  (!base_take || base_write_pointer != read_pointer));
 
   row_read_in_buffer : assert property (@(posedge clk) disable iff (!rst_n)
     row_issue |-> row_available);

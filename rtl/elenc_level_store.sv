@@ -29,57 +29,57 @@ module elenc_level_store (
   localparam int DATA_BITS = 70;
 
   // slot tables
-  logic        frame_table [0:15];
-  logic [5:0]  qp_table [0:15];
+  logic                 frame_table [0:15];
+  logic [5:0]           qp_table [0:15];
 
   // write side
-  logic [4:0]  written_tiles;
-  logic [3:0]  write_slot;
-  logic        write_low;
-  logic        write_high;
+  logic [4:0]           written_tiles;
+  logic [3:0]           write_slot;
+  logic                 write_low;
+  logic                 write_high;
 
   // read side
-  logic [4:0]  read_tiles;
-  logic [3:0]  read_slot;
-  logic [3:0]  read_beat;
-  logic        read;
-  logic [2:0]  held;
-  logic [63:0] low_read_data;
-  logic [63:0] high_read_data;
+  logic [4:0]           read_tiles;
+  logic [3:0]           read_slot;
+  logic [3:0]           read_beat;
+  logic                 read;
+  logic [2:0]           held;
+  logic [63:0]          low_read_data;
+  logic [63:0]          high_read_data;
 
   // read stage, valid while the SRAM output holds a new word
-  logic        read_valid;
-  logic        read_first;
-  logic        read_last;
-  logic        read_frame;
-  logic [5:0]  read_qp;
-  logic        read_high;
+  logic                 read_valid;
+  logic                 read_first;
+  logic                 read_last;
+  logic                 read_frame;
+  logic [5:0]           read_qp;
+  logic                 read_high;
 
   // SRAM output registers
-  logic [63:0] low_word;
-  logic [63:0] high_word;
-  logic        word_valid;
-  logic        word_first;
-  logic        word_last;
-  logic        word_frame;
-  logic [5:0]  word_qp;
-  logic        word_high;
+  logic [63:0]          low_word;
+  logic [63:0]          high_word;
+  logic                 word_valid;
+  logic                 word_first;
+  logic                 word_last;
+  logic                 word_frame;
+  logic [5:0]           word_qp;
+  logic                 word_high;
   logic [DATA_BITS-1:0] word_data;
-  logic        word_move;
+  logic                 word_move;
 
   // output register and two-entry skid buffer
-  logic        valid0;
-  logic        transfer;
-  logic        keep0;
-  logic        keep1;
-  logic        keep2;
-  logic        valid1;
-  logic        valid2;
+  logic                 valid0;
+  logic                 transfer;
+  logic                 keep0;
+  logic                 keep1;
+  logic                 keep2;
+  logic                 valid1;
+  logic                 valid2;
   logic [DATA_BITS-1:0] data0;
   logic [DATA_BITS-1:0] data1;
   logic [DATA_BITS-1:0] data2;
-  logic [2:0]  marks1;
-  logic [2:0]  marks2;
+  logic [2:0]           marks1;
+  logic [2:0]           marks2;
 
   // frame flag at commit
   always_ff @(posedge clk) begin
@@ -205,9 +205,9 @@ module elenc_level_store (
       coef_last        <= 1'b0;
       coef_frame_start <= 1'b0;
     end else begin
-      valid0     <= keep0 || word_move;
-      valid1     <= keep1 || (keep0 && word_move);
-      valid2     <= keep2 || (keep1 && word_move);
+      valid0 <= keep0 || word_move;
+      valid1 <= keep1 || (keep0 && word_move);
+      valid2 <= keep2 || (keep1 && word_move);
       if (!keep0) begin
         {coef_frame_start, coef_last, coef_first} <= {word_frame, word_last, word_first};
       end else if (transfer) begin

@@ -106,21 +106,11 @@ module elenc_mapper
   // Products
   // ====================================================================
 
-  // S * d + 64 O + 32 as a carry-save pair of the bit rows of S. The
-  // sign row of S is subtracted as its complement plus one.
+  // S * d + 64 O + 32 as a carry-save pair
   always_comb begin
-    logic [MAX_ROWS-1:0][31:0] row;
-    logic [31:0] wide_distance;
     for (int k = 0; k < LANES; k++) begin
-      row           = '0;
-      wide_distance = 32'(distance[k]);
-      for (int b = 0; b < 9; b++) begin
-        row[b] = slope[k][b] ? wide_distance << b : 32'd0;
-      end
-      row[9]     = ~(slope[k][9] ? wide_distance << 9 : 32'd0);
-      row[10]    = 32'(offset[k]) << 6;
-      row[11]    = 32'd33;
-      product[k] = carry_save_reduce(row, 12);
+      product[k] = carry_save_multiply(32'(distance[k]), 11, 18'(slope[k]), 5,
+                                       32'({offset[k], 6'd32}));
     end
   end
 

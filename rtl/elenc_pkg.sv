@@ -88,11 +88,11 @@ package elenc_pkg;
 
   // rows to a carry-save pair by levels of 3:2 compressors
   function automatic carry_save_t carry_save_reduce(logic [MAX_ROWS-1:0][31:0] row,
-                                                    int                           count);
+                                                    int                        count);
     logic [MAX_ROWS-1:0][31:0] level;
     carry_save_t               group;
-    int          remaining;
-    int          next;
+    int                        remaining;
+    int                        next;
     level     = row;
     remaining = count;
     for (int pass = 0; pass < 10; pass++) begin
@@ -120,32 +120,84 @@ package elenc_pkg;
     carry_save_reduce.carry = remaining > 1 ? level[1] : '0;
   endfunction
 
-  // sum of value * constant over five terms, as a carry-save pair
+  // value * multiplier + addend as a carry-save pair of radix-4 Booth
+  // rows. The value is a two's complement number of value_width bits
+  // and the multiplier one of 2 * digits bits. A negative row is
+  // complemented and its missing one put into a correction row. Each
+  // row keeps only value_width + 1 bits with its sign bit inverted, and
+  // one constant row takes back what the inverted sign bits add, so the
+  // tree carries no sign extension.
+  function automatic carry_save_t carry_save_multiply(logic [31:0] value,
+                                                      int          value_width,
+                                                      logic [17:0] multiplier,
+                                                      int          digits,
+                                                      logic [31:0] addend);
+    logic [MAX_ROWS-1:0][31:0] row;
+    logic [31:0]               correction;
+    logic [31:0]               offset;
+    logic [2:0]                window;
+    logic [31:0]               magnitude;
+    logic [31:0]               signed_row;
+    logic                      negative;
+    row        = '0;
+    correction = '0;
+    offset     = '0;
+    for (int digit = 0; digit < digits; digit++) begin
+      window   = {multiplier[2*digit+1], multiplier[2*digit],
+                  digit == 0 ? 1'b0 : multiplier[2*digit-1]};
+      negative = window[2] && !(window[1] && window[0]);
+      case (window)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = value;
+        3'b011, 3'b100:                 magnitude = value << 1;
+        default:                        magnitude = '0;
+      endcase
+      signed_row              = negative ? ~magnitude : magnitude;
+      signed_row[value_width] = !signed_row[value_width];
+      signed_row              = signed_row & ((32'd1 << (value_width + 1)) - 32'd1);
+      row[digit]              = signed_row << (2 * digit);
+      correction[2*digit]     = negative;
+      offset                  = offset - (32'd1 << (value_width + 2 * digit));
+    end
+    row[digits]     = correction;
+    row[digits + 1] = addend;
+    row[digits + 2] = offset;
+    return carry_save_reduce(row, digits + 3);
+  endfunction
+
+  // Sum of value * constant over five terms, as a carry-save pair. Each
+  // value is a two's complement number of value_width bits. A negative
+  // digit takes the complemented value, and every row keeps only its
+  // value bits with the sign bit inverted. The ones of the complements
+  // and the 2^w of the inverted sign bits are taken back by one
+  // constant row.
   function automatic carry_save_t carry_save_product(logic [4:0][31:0] value,
+                                                     int               value_width,
                                                      logic [4:0][15:0] constant);
     logic [MAX_ROWS-1:0][31:0] row;
+    logic [31:0]               term_row;
+    logic [31:0]               offset;
+    int                        digit;
     int                        count;
-    int                        negative;
-    row      = '0;
-    count    = 0;
-    negative = 0;
-    for (int term = 0; term < 5; term++) begin
+    row    = '0;
+    offset = '0;
+    count  = 0;
+
+    for (int term = 4; term >= 0; term--) begin
       for (int position = 0; position < 14; position++) begin
-        if (csd_digit(int'(constant[term]), position) == 1) begin
-          row[count] = value[term] << position;
-          count      = count + 1;
-        end else if (csd_digit(int'(constant[term]), position) == -1) begin
-          row[count] = ~(value[term] << position);
-          count      = count + 1;
-          negative   = negative + 1;
+        digit = csd_digit(int'(constant[term]), position);
+        if (digit != 0) begin
+          term_row                = digit < 0 ? ~value[term] : value[term];
+          term_row[value_width-1] = !term_row[value_width-1];
+          row[count]              = (term_row & ((32'd1 << value_width) - 32'd1)) << position;
+          count                   = count + 1;
+          offset                  = offset - (32'd1 << (value_width - 1 + position))
+                                    + (digit < 0 ? 32'd1 << position : 32'd0);
         end
       end
     end
 
-    // the ones missing from the complemented rows
-    row[count] = 32'(negative);
-    count      = count + 1;
-    return carry_save_reduce(row, count);
+    row[count] = offset;
+    return carry_save_reduce(row, count + 1);
   endfunction
 
   // ====================================================================
@@ -368,10 +420,13 @@ package elenc_pkg;
   // Transposition timing
   // ====================================================================
 
-  // rd_start high in cycle r gives read beat 0 in cycle r + 1. Line j of
-  // the tile is sampled from the array at the end of cycle r + 2j, so a
-  // write beat 2j or 2j + 1 of the next tile may be valid from cycle
-  // r + 2j on, and never earlier.
+  // tile_ready rises in the cycle after write beat 15, and rd_start may
+  // be high from that cycle on. rd_start high in cycle r gives read
+  // beat 0 in cycle r + 1. Line j of the tile is sampled from the array
+  // at the end of cycle r + 2j, so a write beat 2j or 2j + 1 of the next
+  // tile may be valid from cycle r + 2j on, and never earlier. A start
+  // in the first cycle of tile_ready meets this for any next tile whose
+  // beats follow the last one.
   localparam int TRANSPOSE_READ_DELAY = 1;
 
   // The inverse array starts its own read after the write of beat 15,
@@ -386,12 +441,21 @@ package elenc_pkg;
   // ====================================================================
 
   // Cycles after the cycle in which rd_start of the forward array is
-  // high. The quantizer takes qp and dead_zone in cycle QUANT_OFFSET.
+  // high. The quantizer takes qp and dead_zone in the cycle of its beat
+  // 0. The statistics are valid in the stat_valid cycle only.
+
+  // quantizer beat 0
   localparam int QUANT_OFFSET = TRANSPOSE_READ_DELAY + COL_LATENCY;
+
+  // stat_valid
   localparam int STAT_OFFSET  = QUANT_OFFSET + TILE_BEATS - 1
                                 + QUANT_LATENCY + 2;
+
+  // zigzag beat 0
   localparam int LEVEL_OFFSET = QUANT_OFFSET + QUANT_LATENCY
                                 + ZIGZAG_LATENCY;
+
+  // inverse row pass beat 0
   localparam int RECON_OFFSET = QUANT_OFFSET + QUANT_LATENCY
                                 + DEQUANT_LATENCY + IDCT_COL_LATENCY
                                 + TRANSPOSE_FILL + IDCT_ROW_LATENCY;

@@ -60,9 +60,9 @@ module elenc_quant
 
   always_ff @(posedge clk) begin
     if (tile_start) begin
-      tile_reciprocal     <= reciprocal(qp);
-      tile_dead_zone <= dead_zone;
-      tile_qp        <= qp;
+      tile_reciprocal <= reciprocal(qp);
+      tile_dead_zone  <= dead_zone;
+      tile_qp         <= qp;
     end
   end
 
@@ -79,16 +79,11 @@ module elenc_quant
   // Products
   // ====================================================================
 
-  // |F| * R + 256 DZ as a carry-save pair of the bit rows of R
+  // |F| * R + 256 DZ as a carry-save pair
   always_comb begin
-    logic [MAX_ROWS-1:0][31:0] row;
     for (int k = 0; k < LANES; k++) begin
-      row = '0;
-      for (int b = 0; b < 16; b++) begin
-        row[b] = tile_reciprocal[b] ? 32'(magnitude[k]) << b : 32'd0;
-      end
-      row[16]    = 32'(tile_dead_zone) << 8;
-      product[k] = carry_save_reduce(row, 17);
+      product[k] = carry_save_multiply(32'(magnitude[k]), 16, {2'b00, tile_reciprocal}, 9,
+                                       32'(tile_dead_zone) << 8);
     end
   end
 
@@ -121,7 +116,7 @@ module elenc_quant
     end
   end
 
-  // tile qp goes out with beat 0 and holds until the next tile's
+  // tile QP from the cycle of beat 0 to the next tile's beat 0
   always_ff @(posedge clk) begin
     if (stage_valid[1] && stage_index[1] == 4'd0) begin
       out_qp <= tile_qp;
@@ -199,23 +194,12 @@ module elenc_quant
   // Checks
   // ====================================================================
 
-  // QP within the table
-  assert property (@(posedge clk) disable iff (!rst_n)
+  qp_in_table : assert property (@(posedge clk) disable iff (!rst_n)
     tile_start |-> qp < 6'(QP_COUNT));
 
-  function automatic logic has_lowest(logic [LANES*16-1:0] beat);
-    logic found;
-    found = 1'b0;
-    for (int k = 0; k < LANES; k++) begin
-      if (beat[16*k +: 16] == 16'h8000) begin
-        found = 1'b1;
-      end
-    end
-    return found;
-  endfunction
-
-  // no coefficient of -32768
-  assert property (@(posedge clk) disable iff (!rst_n)
-    in_valid |-> !has_lowest(in_data));
+  for (genvar k = 0; k < LANES; k++) begin : g_lowest
+    no_lowest_coefficient : assert property (@(posedge clk) disable iff (!rst_n)
+      in_valid |-> in_data[16*k +: 16] != 16'h8000);
+  end
 
 endmodule

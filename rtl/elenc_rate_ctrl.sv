@@ -36,55 +36,55 @@ module elenc_rate_ctrl (
 );
 
   // bit-count port
-  logic        bits_valid_pin;
-  logic [15:0] bits_count_pin;
-  logic        bits_ready_sent;
+  logic               bits_valid_pin;
+  logic [15:0]        bits_count_pin;
+  logic               bits_ready_sent;
 
   // estimate history
   logic signed [16:0] history [0:15];
-  logic [3:0]  stat_pointer;
-  logic [3:0]  count_pointer;
+  logic [3:0]         stat_pointer;
+  logic [3:0]         count_pointer;
   logic signed [16:0] history_difference;
-  logic [15:0] estimate_last;
-  logic [15:0] estimate_prior;
-  logic        estimate_clk;
-  logic [1:0]  outstanding;
+  logic [15:0]        estimate_last;
+  logic [15:0]        estimate_prior;
+  logic               estimate_clk;
+  logic [1:0]         outstanding;
 
   // committed tiles
-  logic [1:0]  queue_count;
-  logic [1:0]  queue_frame;
-  logic [1:0]  queue_row;
-  logic        queue_tail;
-  logic        trigger;
-  logic        busy;
+  logic [1:0]         queue_count;
+  logic [1:0]         queue_frame;
+  logic [1:0]         queue_row;
+  logic               queue_tail;
+  logic               trigger;
+  logic               busy;
 
   // frame state
-  logic        captured_full;
-  logic        frame_clk;
-  logic        result_clk;
-  logic [4:0]  tile_number;
-  logic [3:0]  trigger_pointer;
-  logic [7:0]  frame_dead_zone;
-  logic [5:0]  frame_qp_init;
-  logic [5:0]  frame_qp_min;
-  logic [5:0]  frame_qp_max;
-  logic        frame_rc_enable;
-  logic [19:0] frame_row_budget;
-  logic [9:0]  frame_row_tiles;
+  logic               captured_full;
+  logic               frame_clk;
+  logic               result_clk;
+  logic [4:0]         tile_number;
+  logic [3:0]         trigger_pointer;
+  logic [7:0]         frame_dead_zone;
+  logic [5:0]         frame_qp_init;
+  logic [5:0]         frame_qp_min;
+  logic [5:0]         frame_qp_max;
+  logic               frame_rc_enable;
+  logic [19:0]        frame_row_budget;
+  logic [9:0]         frame_row_tiles;
   logic signed [27:0] account;
 
   // pipeline
-  logic        stage1_valid;
-  logic        stage2_valid;
-  logic        stage3_valid;
-  logic        stage4_valid;
-  logic        stage1_compute;
-  logic        stage2_compute;
-  logic        stage3_compute;
-  logic        stage4_compute;
-  logic        stage1_row;
-  logic        stage2_row;
-  logic        stage3_row;
+  logic               stage1_valid;
+  logic               stage2_valid;
+  logic               stage3_valid;
+  logic               stage4_valid;
+  logic               stage1_compute;
+  logic               stage2_compute;
+  logic               stage3_compute;
+  logic               stage4_compute;
+  logic               stage1_row;
+  logic               stage2_row;
+  logic               stage3_row;
   logic signed [17:0] stage1_cost;
   logic signed [23:0] stage2_low;
   logic signed [23:0] stage2_high;
@@ -93,7 +93,7 @@ module elenc_rate_ctrl (
   logic signed [27:0] stage4_account;
   logic signed [6:0]  qp_stepped;
   logic signed [6:0]  qp_floor;
-  logic [5:0]  qp_next;
+  logic [5:0]         qp_next;
 
   // bit-count pin registers
   always_ff @(posedge clk) begin

@@ -122,7 +122,7 @@ module elenc_recon (
 
       prediction = $signed({1'b0, pred_word[12*lane +: 12]});
       difference = $signed(rres_data[16*lane +: 16]);
-      sum        = prediction + difference;
+      sum        = 17'(prediction) + 17'(difference);
 
       if (sum < 0) begin
         sum_data[12*lane +: 12] = 12'd0;
@@ -209,16 +209,16 @@ module elenc_recon (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid0           <= 1'b0;
+      valid0          <= 1'b0;
       valid1          <= 1'b0;
       valid2          <= 1'b0;
       rec_first       <= 1'b0;
       rec_last        <= 1'b0;
       rec_frame_start <= 1'b0;
     end else begin
-      valid0     <= keep0 || word_move;
-      valid1    <= keep1 || (keep0 && word_move);
-      valid2    <= keep2 || (keep1 && word_move);
+      valid0 <= keep0 || word_move;
+      valid1 <= keep1 || (keep0 && word_move);
+      valid2 <= keep2 || (keep1 && word_move);
       if (!keep0) begin
         {rec_frame_start, rec_last, rec_first} <= {word_frame, word_last, word_first};
       end else if (transfer) begin
@@ -271,6 +271,9 @@ module elenc_recon (
 
   output_slot_free : assert property (@(posedge clk) disable iff (!rst_n)
     rres_valid |-> 8'(out_written - read_pointer) < 8'd128);
+
+  prediction_slot_free : assert property (@(posedge clk) disable iff (!rst_n)
+    pred_valid |-> 7'(pred_write_pointer - pred_read_pointer) < 7'd112);
 
   prediction_in_order : assert property (@(posedge clk) disable iff (!rst_n)
     pred_valid |-> pred_write_pointer[3:0] == pred_index);

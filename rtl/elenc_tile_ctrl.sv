@@ -89,14 +89,11 @@ module elenc_tile_ctrl (
   end
 
   // back-end commitment
-  // Tile g takes level slot g mod 16 and needs the count of tile g - 16.
-  // Output slot g mod 8 is always free by then, because the base beats
-  // in flight up to rec_ never exceed eight tiles. The tile commits with its last row at the
-  // earliest, so its start follows the last write of the forward array,
-  // and the next tile's rows, issued after the commitment, reach each
-  // line of the array only after that line is read. The start also
-  // waits for the tile's QP, which is late only after a late commitment,
-  // and then by a few cycles.
+  // A tile commits with its last row at the earliest, so its start
+  // follows the last write of the forward array, and the next tile's rows
+  // reach each line only after it is read. Output slot g mod 8 needs no
+  // check, because the base beats in flight never exceed eight tiles. A
+  // late commitment can leave the start waiting a few cycles for the QP.
   assign level_tiles = committed - coef_tiles_done;
   assign slots_free  = !level_tiles[4] && !counts_missing[4];
   assign commit      = open_tile && (rows_done || last_row_issue) && slots_free;

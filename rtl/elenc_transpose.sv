@@ -6,28 +6,28 @@ module elenc_transpose #(
   parameter int LANES      = 4,
   parameter bit AUTO_START = 1'b0
 ) (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              test_enable,
-  input  logic              wr_valid,
-  input  logic [3:0]        wr_index,
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_enable,
+  input  logic                wr_valid,
+  input  logic [3:0]          wr_index,
   input  logic [LANES*16-1:0] wr_data,
-  input  logic              rd_start,
-  output logic              rd_valid,
-  output logic [3:0]        rd_index,
-  output logic [8*16-1:0]   rd_data,
-  output logic              tile_ready
+  input  logic                rd_start,
+  output logic                rd_valid,
+  output logic [3:0]          rd_index,
+  output logic [8*16-1:0]     rd_data,
+  output logic                tile_ready
 );
 
   localparam int WIDTH = 16;
 
-  logic             write_column;
-  logic             start;
-  logic             latch;
-  logic [2:0]       read_line;
-  logic             read_gated_clk;
-  logic [WIDTH-1:0] word      [8][8];
-  logic [WIDTH-1:0] lane_pair [LANES][LANES];
+  logic               write_column;
+  logic               start;
+  logic               latch;
+  logic [2:0]         read_line;
+  logic               read_gated_clk;
+  logic [WIDTH-1:0]   word      [8][8];
+  logic [WIDTH-1:0]   lane_pair [LANES][LANES];
   logic [8*WIDTH-1:0] read_word;
 
   // ====================================================================
@@ -36,7 +36,9 @@ module elenc_transpose #(
 
   // The array alternates orientation from tile to tile. A tile written
   // with write_column low fills rows and is read by columns, and the
-  // next tile fills the columns that this read frees.
+  // next tile fills the columns that this read frees. With AUTO_START
+  // the read starts in the cycle after write beat 15, as if rd_start
+  // were high in that cycle.
   assign start = AUTO_START ? tile_ready : rd_start;
 
   always_ff @(posedge clk) begin
@@ -97,9 +99,11 @@ module elenc_transpose #(
   // Read
   // ====================================================================
 
-  // Line j is sampled at the start edge plus 2j. A write of the next
-  // tile into line j at that same edge is safe, because the read
-  // register takes the value from before the edge.
+  // With rd_start high in cycle r, line j is sampled at the end of
+  // cycle r + 2j and stays on rd_data for read beats 2j and 2j + 1. A
+  // write beat 2j or 2j + 1 of the next tile may be valid from cycle
+  // r + 2j on, because the sample takes the word from before the edge
+  // at which that write lands.
   assign latch     = start || (rd_valid && rd_index[0] && rd_index[3:1] != 3'd7);
   assign read_line = start ? 3'd0 : rd_index[3:1] + 3'd1;
 
@@ -137,13 +141,12 @@ module elenc_transpose #(
   // ====================================================================
 
   // next tile writes only lines that this read has sampled
-  assert property (@(posedge clk) disable iff (!rst_n)
+  write_after_read : assert property (@(posedge clk) disable iff (!rst_n)
     wr_valid |-> (start ? wr_index[3:1] == 3'd0
                         : !tile_ready &&
                           (!rd_valid || {1'b0, wr_index[3:1]} <= rd_index[3:1] + rd_index[0])));
 
-  // read only a whole tile
-  assert property (@(posedge clk) disable iff (!rst_n)
+  start_on_whole_tile : assert property (@(posedge clk) disable iff (!rst_n)
     rd_start |-> tile_ready);
 
 endmodule

@@ -34,13 +34,13 @@ module elenc_zigzag
     return position;
   endfunction
 
-  logic               write_bank;
-  logic               tile_done;
-  logic               reading;
-  logic [3:0]         read_beat;
-  logic               read_clk;
-  logic [WIDTH-1:0]   word    [2][64];
-  logic [5:0]         qp_bank [2];
+  logic                   write_bank;
+  logic                   tile_done;
+  logic                   reading;
+  logic [3:0]             read_beat;
+  logic                   read_clk;
+  logic [WIDTH-1:0]       word    [2][64];
+  logic [5:0]             qp_bank [2];
   logic [LANES*WIDTH-1:0] read_word;
 
   // ====================================================================
@@ -88,6 +88,7 @@ module elenc_zigzag
         assign word[b][POSITION] = stored;
       end
 
+      // tile QP with beat 0
       if (w == 0) begin : g_qp
         logic [5:0] stored;
 
@@ -104,7 +105,8 @@ module elenc_zigzag
   // Read
   // ====================================================================
 
-  // read the finished bank from the cycle after its last write
+  // The finished bank is read from the cycle after its last write, and
+  // it is the bank that is not being written.
   assign reading   = tile_done || (zz_valid && zz_index != 4'd15);
   assign read_beat = tile_done ? 4'd0 : zz_index + 4'd1;
 
@@ -141,7 +143,7 @@ module elenc_zigzag
   // ====================================================================
 
   // a bank changes hands only after its last read
-  assert property (@(posedge clk) disable iff (!rst_n)
+  bank_read_done : assert property (@(posedge clk) disable iff (!rst_n)
     in_valid && in_index == 4'd15 |-> !reading || read_beat == 4'd15);
 
 endmodule

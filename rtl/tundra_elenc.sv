@@ -64,119 +64,119 @@ module tundra_elenc
   // ====================================================================
 
   // resets
-  logic         core_released;
-  logic         core_reset_n;
-  logic         apb_released;
-  logic         apb_reset_n;
+  logic                core_released;
+  logic                core_reset_n;
+  logic                apb_released;
+  logic                apb_reset_n;
 
   // register crossing
-  logic         request;
-  logic [9:0]   request_address;
-  logic         request_write;
-  logic [3:0]   request_strobe;
-  logic [31:0]  request_write_data;
-  logic         acknowledge;
-  logic [31:0]  acknowledge_read_data;
-  logic         acknowledge_error;
+  logic                request;
+  logic [9:0]          request_address;
+  logic                request_write;
+  logic [3:0]          request_strobe;
+  logic [31:0]         request_write_data;
+  logic                acknowledge;
+  logic [31:0]         acknowledge_read_data;
+  logic                acknowledge_error;
 
   // frame registers
-  logic         capture;
-  logic         capture_allowed;
-  logic [23:0]  live_curve_select;
-  logic [23:0]  captured_curve_select;
-  logic [7:0]   captured_dead_zone;
-  logic [5:0]   captured_qp_init;
-  logic [5:0]   captured_qp_min;
-  logic [5:0]   captured_qp_max;
-  logic         captured_rc_enable;
-  logic [19:0]  captured_row_budget;
-  logic [9:0]   captured_row_tiles;
-  logic         idle;
+  logic                capture;
+  logic                capture_allowed;
+  logic [23:0]         live_curve_select;
+  logic [23:0]         captured_curve_select;
+  logic [7:0]          captured_dead_zone;
+  logic [5:0]          captured_qp_init;
+  logic [5:0]          captured_qp_min;
+  logic [5:0]          captured_qp_max;
+  logic                captured_rc_enable;
+  logic [19:0]         captured_row_budget;
+  logic [9:0]          captured_row_tiles;
+  logic                idle;
 
   // curve access
-  logic         curve_request;
-  logic         curve_write;
-  logic [5:0]   curve_access_index;
-  logic [2:0]   curve_piece;
-  logic [31:0]  curve_write_data;
-  logic         curve_done;
-  logic [31:0]  curve_read_data;
-  logic         curve_read;
-  logic [5:0]   curve_index;
-  logic [255:0] curve;
+  logic                curve_request;
+  logic                curve_write;
+  logic [5:0]          curve_access_index;
+  logic [2:0]          curve_piece;
+  logic [31:0]         curve_write_data;
+  logic                curve_done;
+  logic [31:0]         curve_read_data;
+  logic                curve_read;
+  logic [5:0]          curve_index;
+  logic [255:0]        curve;
 
   // front end
-  logic         row_issue;
-  logic         row_available;
-  logic         head_first_row;
-  logic         head_last_row;
-  logic         head_frame_start;
-  logic         head_row_start;
-  logic [1:0]   head_comp;
-  logic         issue_valid;
-  logic [3:0]   issue_index;
-  logic [47:0]  issue_src;
-  logic [39:0]  issue_base;
-  logic         drained;
+  logic                row_issue;
+  logic                row_available;
+  logic                head_first_row;
+  logic                head_last_row;
+  logic                head_frame_start;
+  logic                head_row_start;
+  logic [1:0]          head_comp;
+  logic                issue_valid;
+  logic [3:0]          issue_index;
+  logic [47:0]         issue_src;
+  logic [39:0]         issue_base;
+  logic                drained;
 
   // tile control
-  logic         commit;
-  logic [4:0]   committed;
-  logic         commit_frame_start;
-  logic         commit_row_start;
-  logic         rd_start;
-  logic         levels_empty;
-  logic [4:0]   coef_tiles_done;
-  logic [7:0]   rec_delivered;
-  logic         count_received;
+  logic                commit;
+  logic [4:0]          committed;
+  logic                commit_frame_start;
+  logic                commit_row_start;
+  logic                rd_start;
+  logic                levels_empty;
+  logic [4:0]          coef_tiles_done;
+  logic [7:0]          rec_delivered;
+  logic                count_received;
 
   // rate control
-  logic         quant_start;
-  logic         qp_ready;
-  logic [5:0]   quant_qp;
-  logic [7:0]   quant_dead_zone;
+  logic                quant_start;
+  logic                qp_ready;
+  logic [5:0]          quant_qp;
+  logic [7:0]          quant_dead_zone;
 
   // datapath
-  logic                 pred_valid;
-  logic [3:0]           pred_index;
-  logic [47:0]          pred_data;
-  logic                 res_valid;
-  logic [3:0]           res_index;
-  logic [LANES*13-1:0]  res_data;
-  logic                 row_valid;
-  logic [3:0]           row_index;
-  logic [LANES*16-1:0]  row_data;
-  logic                 forward_valid;
-  logic [3:0]           forward_index;
-  logic [8*16-1:0]      forward_data;
-  logic                 tile_ready;
-  logic                 col_valid;
-  logic [3:0]           col_index;
-  logic [LANES*16-1:0]  col_data;
-  logic                 level_valid;
-  logic [3:0]           level_index;
-  logic [LANES*16-1:0]  level_data;
-  logic [5:0]           level_qp;
-  logic                 stat_valid;
-  logic [15:0]          stat_est;
-  logic                 zz_valid;
-  logic [3:0]           zz_index;
-  logic [LANES*16-1:0]  zz_data;
-  logic [5:0]           zz_qp;
-  logic                 dequant_valid;
-  logic [3:0]           dequant_index;
-  logic [LANES*16-1:0]  dequant_data;
-  logic                 icol_valid;
-  logic [3:0]           icol_index;
-  logic [LANES*16-1:0]  icol_data;
-  logic                 inverse_valid;
-  logic [3:0]           inverse_index;
-  logic [8*16-1:0]      inverse_data;
-  logic                 rres_valid;
-  logic [3:0]           rres_index;
-  logic [63:0]          rres_data;
-  logic                 inverse_first;
-  logic                 pred_start;
+  logic                pred_valid;
+  logic [3:0]          pred_index;
+  logic [47:0]         pred_data;
+  logic                res_valid;
+  logic [3:0]          res_index;
+  logic [LANES*13-1:0] res_data;
+  logic                row_valid;
+  logic [3:0]          row_index;
+  logic [LANES*16-1:0] row_data;
+  logic                forward_valid;
+  logic [3:0]          forward_index;
+  logic [8*16-1:0]     forward_data;
+  logic                tile_ready;
+  logic                col_valid;
+  logic [3:0]          col_index;
+  logic [LANES*16-1:0] col_data;
+  logic                level_valid;
+  logic [3:0]          level_index;
+  logic [LANES*16-1:0] level_data;
+  logic [5:0]          level_qp;
+  logic                stat_valid;
+  logic [15:0]         stat_est;
+  logic                zz_valid;
+  logic [3:0]          zz_index;
+  logic [LANES*16-1:0] zz_data;
+  logic [5:0]          zz_qp;
+  logic                dequant_valid;
+  logic [3:0]          dequant_index;
+  logic [LANES*16-1:0] dequant_data;
+  logic                icol_valid;
+  logic [3:0]          icol_index;
+  logic [LANES*16-1:0] icol_data;
+  logic                inverse_valid;
+  logic [3:0]          inverse_index;
+  logic [8*16-1:0]     inverse_data;
+  logic                rres_valid;
+  logic [3:0]          rres_index;
+  logic [63:0]         rres_data;
+  logic                inverse_first;
+  logic                pred_start;
 
   // ====================================================================
   // Resets
@@ -523,26 +523,26 @@ module tundra_elenc
     .out_data  (rres_data)
   );
 
-  // The prediction read leads the inverse row pass output by two cycles,
+  // The prediction read runs two cycles ahead of the inverse row pass,
   // one for the SRAM and one for its output register.
   assign inverse_first = inverse_valid && inverse_index == 4'd0;
 
   if (IDCT_ROW_LATENCY == 2) begin : g_pred_start
     assign pred_start = inverse_first;
   end else begin : g_pred_start_delayed
-    localparam int LEAD = IDCT_ROW_LATENCY - 2;
+    localparam int DELAY = IDCT_ROW_LATENCY - 2;
 
-    logic [LEAD-1:0] lead;
+    logic [DELAY-1:0] delay_line;
 
     always_ff @(posedge core_clk) begin
       if (!core_reset_n) begin
-        lead <= '0;
+        delay_line <= '0;
       end else begin
-        lead <= LEAD'({lead, inverse_first});
+        delay_line <= DELAY'({delay_line, inverse_first});
       end
     end
 
-    assign pred_start = lead[LEAD-1];
+    assign pred_start = delay_line[DELAY-1];
   end
 
   elenc_recon u_recon (
