@@ -61,13 +61,97 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn
 $(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/pins.tcl flow/scan_enable_tree.tcl $(STAGE_TCL)
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_1_global_place.odb flow/detail_place.tcl $(STAGE_TCL)
+# Scan chains are stitched by location between global and detailed placement.
+$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_trace.tcl $(STAGE_TCL)
+	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/3_2_scan_stitch.log
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_2_scan_stitch.odb flow/detail_place.tcl $(STAGE_TCL)
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
-.PHONY: floorplan global-place place
+.PHONY: floorplan global-place scan place
 floorplan:    $(RESULTS)/2_floorplan.odb
 global-place: $(RESULTS)/3_1_global_place.odb
+scan:         $(RESULTS)/3_2_scan_stitch.odb
 place:        $(RESULTS)/3_place.odb
+
+# ----------------------------------------------------------------------
+# clock tree, routing and final views
+# ----------------------------------------------------------------------
+CTS_DB       = $(RESULTS)/4_cts.odb
+GRT_DB       = $(RESULTS)/5_1_grt.odb
+ROUTE_DB     = $(RESULTS)/5_2_route.odb
+FINAL_DB     = $(RESULTS)/6_final.odb
+GDS          = $(RESULTS)/6_final.gds
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LYT  = $(FLOW_BUILD)/objects/asap7/tundra_elenc/base/klayout.lyt
+GDS_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+               $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+GDS_CELLS    = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+               $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(CTS_DB): $(RESULTS)/3_place.odb flow/cts.tcl $(STAGE_TCL)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(GRT_DB): $(CTS_DB) flow/global_route.tcl $(STAGE_TCL)
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+
+$(ROUTE_DB): $(GRT_DB) flow/detail_route.tcl $(STAGE_TCL)
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+$(FINAL_DB): $(ROUTE_DB) flow/finish.tcl flow/scan_trace.tcl $(STAGE_TCL)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
+
+# The layout technology is a run-time copy whose LEF paths count from
+# the DEF's folder, or the stream loses its vias. The SRAMs have no GDS.
+$(GDS): $(FINAL_DB)
+	mkdir -p $(dir $(KLAYOUT_LYT))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(KLAYOUT_LYT) --lef-files $(GDS_LEFS) --reference-dir $(RESULTS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tundra_elenc \
+	  -rd in_def=$(RESULTS)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(KLAYOUT_LYT) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
+.PHONY: cts global-route route finish gds rebuild
+cts:          $(CTS_DB)
+global-route: $(GRT_DB)
+route:        $(ROUTE_DB)
+finish:       $(FINAL_DB)
+gds:          $(GDS)
+
+# synthesis to GDS, with the channel check on the result
+rebuild: $(GDS)
+	$(MAKE) --no-print-directory check-m7-channel
+
+# ----------------------------------------------------------------------
+# reserved M7 channel
+# ----------------------------------------------------------------------
+M7_DB       ?= $(FINAL_DB)
+BROKEN_M7_DB = $(FLOW_BUILD)/selftest/broken_m7_channel.odb
+
+.PHONY: check-m7-channel check-m7-selftest
+check-m7-channel: $(M7_DB)
+	CHECK_DB=$(M7_DB) $(OPENROAD) scripts/check_m7_channel.tcl 2>&1 | tee $(LOGS)/check_m7_channel.log
+
+# The check must fail on a copy of the database with one M7 wire in the channel.
+check-m7-selftest: $(M7_DB)
+	mkdir -p $(dir $(BROKEN_M7_DB))
+	CHECK_DB=$(M7_DB) BROKEN_DB=$(BROKEN_M7_DB) $(OPENROAD) scripts/break_m7_channel.tcl > $(LOGS)/break_m7_channel.log 2>&1
+	if CHECK_DB=$(BROKEN_M7_DB) $(OPENROAD) scripts/check_m7_channel.tcl > $(LOGS)/check_m7_selftest.log 2>&1; then \
+	  echo "M7 channel check passed a wire in the channel"; exit 1; \
+	fi
+	grep '^FAIL' $(LOGS)/check_m7_selftest.log
+	echo "M7 channel check rejected the wire in the channel"
+
+# ----------------------------------------------------------------------
+# full sign-off
+# ----------------------------------------------------------------------
+.PHONY: signoff-full
+signoff-full: $(GDS)
+	signoff run signoff/tundra_elenc.toml --out $(BUILD)/signoff/full -j $(THREADS)
 
 # ----------------------------------------------------------------------
 # checks
@@ -80,7 +164,7 @@ BROKEN_DB   = $(FLOW_BUILD)/selftest/broken_floorplan.odb
 .PHONY: check-constraints check-floorplan check-floorplan-selftest signoff-early
 check-constraints: $(CHECK_DB)
 	for mode in $(MODES); do \
-	  CHECK_DB=$(CHECK_DB) CHECK_SDC=constraints/tundra_elenc_$$mode.sdc \
+	  CHECK_DB=$(CHECK_DB) CHECK_MODE=$$mode \
 	    $(OPENROAD) scripts/check_constraints.tcl 2>&1 | tee $(LOGS)/check_constraints_$$mode.log; \
 	done
 
@@ -119,8 +203,46 @@ doc/layout.png: $(PICTURE_DB) scripts/layout_picture.tcl scripts/layout_picture.
 	klayout -zz -r scripts/layout_picture.py -rd shapes=$(FLOW_BUILD)/picture/shapes.txt -rd png=$@
 
 # ----------------------------------------------------------------------
+# model and vectors
+# ----------------------------------------------------------------------
+PYTHON     ?= python3
+
+.PHONY: model-test vectors
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+# rewrites tests/cases from the generator
+vectors:
+	$(PYTHON) model/gen_cases.py
+
+# ----------------------------------------------------------------------
+# function
+# ----------------------------------------------------------------------
+SIGNOFF     = signoff run signoff/tundra_elenc.toml
+
+.PHONY: bench mutants coverage
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench -j 4
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants -j $(THREADS)
+
+coverage:
+	$(SIGNOFF) --only lock,design,bench,coverage --out $(BUILD)/signoff/coverage -j 4
+
+# ----------------------------------------------------------------------
 # continuous integration
 # ----------------------------------------------------------------------
-.PHONY: ci
-ci: $(CHECK_DB)
+# The function checks and the flow through global placement run side by
+# side, with four threads left to the function checks.
+.PHONY: ci ci-flow ci-function
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+
+ci-function:
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory mutants THREADS=4
+
+ci-flow: $(CHECK_DB)
 	$(MAKE) --no-print-directory -j 4 check-constraints check-floorplan signoff-early check-floorplan-selftest

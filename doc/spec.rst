@@ -19,10 +19,14 @@ transformed, and the reconstruction is sent to the frame writer.
 
 The block is one flat hardened level, ``tundra_elenc``, on ASAP7. It runs at
 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C. The datapath carries ``LANES``
-samples per cycle, planned at 4, which gives one tile every 16 cycles or
-4.25 Gsamples/s, enough for one 8K60 4:2:2 channel. ``LANES`` takes 2 or 4
-and is set from the first synthesis. Ports and SRAM words carry four samples
-at either value. The chip holds two blocks, one per encode channel.
+samples per cycle. ``LANES`` takes 2 or 4 and was set from the first
+synthesis to 2, which came nearest the estimate of 49,000 cells (the run
+record of the first synthesis gives the counts). At ``LANES = 2`` the block
+takes one tile every 32 cycles, 2.125 Gsamples/s, which carries one 4K120
+channel, and the latency bound is five tile periods, 160 cycles. At
+``LANES = 4`` the figures are 16 cycles, 4.25 Gsamples/s (one 8K60 4:2:2
+channel) and 80 cycles. Ports and SRAM words carry four samples at either
+value. The chip holds two blocks, one per encode channel.
 
 The ports, registers and protocol rules are given in the interface
 specification. This document gives the arithmetic, which is bit-exact to the
@@ -93,7 +97,9 @@ The forward passes never saturate, because the row pass output stays within
 11,584 and the column pass output within 32,760. The inverse passes can
 saturate only for level patterns that no residual produces: for levels
 from any residual the inverse column output stays within 12,559 and the
-inverse row output within 6,683.
+inverse row output within 6,683. The saturation of the forward passes and
+the clip of the quantizer below are therefore never active, and the RTL
+leaves them out, with an assertion on the input range in their place.
 
 2.5 Quantization
 ----------------
@@ -252,7 +258,19 @@ SRAMs sit behind ``elenc_regfile`` (two-port) and ``elenc_sram`` (single
 port), clock gates behind ``elenc_clock_gate``, and synchronizers behind
 ``elenc_sync``.
 
-4.2 Front end and back end
+4.2 Beats
+---------
+
+Inside the block a tile is carried as ``64 / LANES`` beats of ``LANES``
+values, 32 beats at ``LANES = 2``, and a row or column line as ``8 / LANES``
+beats. In raster order beat ``b`` holds row ``b / (8 / LANES)``, and in
+column order it holds column ``b / (8 / LANES)``. The input buffer splits
+each four-sample SRAM word into ``4 / LANES`` beats, and the output and
+level stores gather beats into four-value words, so the ports and the SRAMs
+are the same at both values. The zigzag array gives one four-level word
+every ``4 / LANES`` cycles.
+
+4.3 Front end and back end
 --------------------------
 
 The front end covers the input buffer read, the curve load, mapping, the
@@ -277,38 +295,42 @@ the forward and inverse column passes. Each transposition array takes the
 next tile while the current one is read, by alternating the write direction
 between tiles. A read lane therefore selects among 16 fixed positions.
 
-4.3 Latency
+4.4 Latency
 -----------
 
-The latency is 68 cycles, from the edge at which beat 0 of a tile is
-transferred on both ``src_`` and ``base_`` to the edge at which beat 0 of its
-reconstruction is transferred on ``rec_``, when the other beats follow in
-consecutive cycles and ``rec_ready`` is high. It is the same for every tile
-under these conditions. The stages are given in the following table.
+The latency at ``LANES = 2`` is 105 cycles, from the edge at which beat 0
+of a tile is transferred on both ``src_`` and ``base_`` to the edge at which
+beat 0 of its reconstruction is transferred on ``rec_``, when both inputs
+offer the tile's beats at the block's rate (one beat every ``4 / LANES`` cycles) and
+``rec_ready`` is high. It is the same for every tile under these
+conditions. Inputs offered faster wait in the input buffer, which adds to
+the latency of later tiles but not to the throughput. The stages are given
+in the following table, with the ``LANES = 4`` values for comparison.
 
-==========================================  ======
-Stage                                       Cycles
-==========================================  ======
-pin register, SRAM write and read of a row  3
-mapping and residual                        5
-forward row pass                            4
-forward transposition fill                  16
-back end, to the inverse row pass output    35
-prediction add, output SRAM, output         5
+==========================================  ===========  ===========
+Stage                                       LANES = 2    LANES = 4
+==========================================  ===========  ===========
+pin register, SRAM write and read of a row  3            3
+mapping and residual                        5            5
+forward row pass                            6            4
+forward transposition fill                  32           16
+back end, to the inverse row pass output    52           35
+prediction add, output SRAM, output         7            5
 register and transfer
-total                                       68
-==========================================  ======
+total                                       105          68
+==========================================  ===========  ===========
 
-The bound is five tile periods, 80 cycles, so 12 cycles are spare. The two
-transposition fills take 32 cycles because each array must hold a whole
-tile before its first read.
+The bound is five tile periods, 160 cycles at ``LANES = 2``, so 55 cycles
+are spare. The two transposition fills take half the latency, because each
+array must hold a whole tile before its first read.
 
-4.4 Throughput
+4.5 Throughput
 --------------
 
 With ``coef_ready``, ``rec_ready`` and ``bits_`` keeping up, and both inputs
-offered without gaps, the block takes one tile every 16 cycles, whatever the
-content of the tiles.
+offered at the block's rate or faster, the block takes one tile every
+``64 / LANES`` cycles, 32 at ``LANES = 2``, whatever the content of the
+tiles.
 
 5 Memories
 ==========
@@ -334,8 +356,8 @@ A slot is 16 words, one tile. The input buffer holds eight tiles, so input
 is held off only when the back end has been blocked for more than seven tile
 periods. The level store holds sixteen tiles, which matches the lag of 16
 tiles between a tile and the bit count that rate control needs. The output
-store holds eight tiles, enough to ride out a ``rec_ready`` pause of over 100
-cycles without stopping the back end.
+store holds eight tiles, enough to ride out a ``rec_ready`` pause of over 200
+cycles without stopping the back end at ``LANES = 2``.
 
 6 Clocks and resets
 ===================

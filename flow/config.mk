@@ -35,7 +35,9 @@ export SYNTH_ARGS               = -noabc
 # ----------------------------------------------------------------------
 # hierarchy
 # ----------------------------------------------------------------------
-# every unit kept, so the netlist reports cells by unit
+# Units stay modules, so the netlist reports cells by unit. Clock gate
+# and synchronizer wrappers fall below 100 gate equivalents and merge
+# into their units, which saves one ABC run for each of them.
 export SYNTH_HIERARCHICAL       = 1
-export SYNTH_MINIMUM_KEEP_SIZE  = 0
+export SYNTH_MINIMUM_KEEP_SIZE  = 100
 export SYNTH_OPT_HIER           = 1

@@ -4,13 +4,12 @@
 
 source flow/setup.tcl
 
-read_db $results/3_1_global_place.odb
+read_db $results/3_2_scan_stitch.odb
 read_sdc $func_sdc
 
-# Scan enable and test mode stay free while placing, so that their nets
-# are buffered and shift paths are repaired too. The reports hold them
-# at their functional values again.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# The scan enable stays free while placing, so that its net is buffered
+# and shift paths are repaired too. The reports hold it at 0 again.
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -32,7 +31,7 @@ check_placement
 # ----------------------------------------------------------------------
 # reports
 # ----------------------------------------------------------------------
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 set reports $build/reports
 file mkdir $reports

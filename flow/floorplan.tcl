@@ -19,6 +19,15 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 
+# clock gates kept from the RTL
+set clock_gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr clock_gates
+  }
+}
+puts "clock gates: $clock_gates ICG cells in the netlist"
+
 # ----------------------------------------------------------------------
 # outline
 # ----------------------------------------------------------------------
@@ -45,8 +54,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# die height h solves (1.5 h - 2 margin) (h - 2 margin) = core area
-set die_h [expr {(5 * $margin + sqrt($margin * $margin + 6 * $core_area)) / 3}]
+# die height h solves (aspect h - 2 margin) (h - 2 margin) = core area
+set die_h [expr {($margin * ($aspect + 1) + sqrt(pow($margin * ($aspect + 1), 2) -
+                 $aspect * (4 * $margin * $margin - $core_area))) / $aspect}]
 set die_h [expr {round($die_h / $row_height) * $row_height}]
 set die_w [expr {round($aspect * $die_h / $site_width) * $site_width}]
 
@@ -59,7 +69,7 @@ source $platform/openRoad/make_tracks.tcl
 odb::dbDoubleProperty_create $block synth_cell_area_um2  $cell_area
 odb::dbDoubleProperty_create $block synth_macro_area_um2 $macro_area
 
-set core   [$block getCoreArea]
+set core    [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
@@ -70,13 +80,13 @@ puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, 
 # ----------------------------------------------------------------------
 # macros
 # ----------------------------------------------------------------------
-set src_ram    [find_macro fakeregfile_128x64 *u_src_ram/*]
-set base_ram   [find_macro fakeregfile_128x64 *u_base_ram/*]
-set pred_ram   [find_macro fakeregfile_128x64 *u_pred_ram/*]
-set level_ram0 [find_macro fakeregfile_128x64 *u_level_ram0/*]
-set level_ram1 [find_macro fakeregfile_128x64 *u_level_ram1/*]
-set out_ram    [find_macro fakeregfile_128x64 *u_out_ram/*]
-set curve_ram  [find_macro fakeram7_64x256    *u_curve_ram/*]
+set src_ram    [find_macro fakeregfile_128x64 {*u_src_ram[./]*}]
+set base_ram   [find_macro fakeregfile_128x64 {*u_base_ram[./]*}]
+set pred_ram   [find_macro fakeregfile_128x64 {*u_pred_ram[./]*}]
+set level_ram0 [find_macro fakeregfile_128x64 {*u_level_ram0[./]*}]
+set level_ram1 [find_macro fakeregfile_128x64 {*u_level_ram1[./]*}]
+set out_ram    [find_macro fakeregfile_128x64 {*u_out_ram[./]*}]
+set curve_ram  [find_macro fakeram7_64x256    {*u_curve_ram[./]*}]
 
 set regfile_w [expr {[[$src_ram getMaster] getWidth] / double($dbu)}]
 set regfile_h [expr {[[$src_ram getMaster] getHeight] / double($dbu)}]

@@ -2,13 +2,13 @@
 # pins.tcl    port groups on the edges beside their macros
 # ----------------------------------------------------------------------
 
-set src_ram    [find_macro fakeregfile_128x64 *u_src_ram/*]
-set base_ram   [find_macro fakeregfile_128x64 *u_base_ram/*]
-set pred_ram   [find_macro fakeregfile_128x64 *u_pred_ram/*]
-set level_ram0 [find_macro fakeregfile_128x64 *u_level_ram0/*]
-set level_ram1 [find_macro fakeregfile_128x64 *u_level_ram1/*]
-set out_ram    [find_macro fakeregfile_128x64 *u_out_ram/*]
-set curve_ram  [find_macro fakeram7_64x256    *u_curve_ram/*]
+set src_ram    [find_macro fakeregfile_128x64 {*u_src_ram[./]*}]
+set base_ram   [find_macro fakeregfile_128x64 {*u_base_ram[./]*}]
+set pred_ram   [find_macro fakeregfile_128x64 {*u_pred_ram[./]*}]
+set level_ram0 [find_macro fakeregfile_128x64 {*u_level_ram0[./]*}]
+set level_ram1 [find_macro fakeregfile_128x64 {*u_level_ram1[./]*}]
+set out_ram    [find_macro fakeregfile_128x64 {*u_out_ram[./]*}]
+set curve_ram  [find_macro fakeram7_64x256    {*u_curve_ram[./]*}]
 
 # free spans of each edge, 2 um clear of the macros and their keep-outs
 set west_y0   [expr {[edge $base_ram yMax] + 2}]

@@ -5,7 +5,7 @@
 # The scan enable reaches every scan flop and clock gate, and the
 # resizer takes minutes on a net of that size. Once the cells have a
 # first place, its pins are split by tile: 12 um tiles get one buffer
-# each, and 48 um tiles one more above them.
+# for every 32 pins, and 48 um tiles one more above them.
 proc split_by_tile {net tile master prefix} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -18,9 +18,15 @@ proc split_by_tile {net tile master prefix} {
     lassign [[$iterm getInst] getLocation] x y
     dict lappend groups "[expr {$x / $step}] [expr {$y / $step}]" $iterm
   }
-  set count 0
+  set chunks {}
   foreach key [lsort [dict keys $groups]] {
-    set iterms [dict get $groups $key]
+    set iterms [lsort -command by_x [dict get $groups $key]]
+    for {set first 0} {$first < [llength $iterms]} {incr first 32} {
+      lappend chunks [lrange $iterms $first [expr {$first + 31}]]
+    }
+  }
+  set count 0
+  foreach iterms $chunks {
     set sum_x 0
     set sum_y 0
     foreach iterm $iterms {
@@ -41,6 +47,10 @@ proc split_by_tile {net tile master prefix} {
     incr count
   }
   puts "[$net getName]: $count buffers over tiles of $tile um"
+}
+
+proc by_x {a b} {
+  return [expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}]
 }
 
 set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]

@@ -6,15 +6,24 @@
 # and SDFH both give the inverted D on QN, so the nets move across as
 # they are. A DFFHQx4 gives Q, and takes an inverter behind QN. Scan
 # inputs stay open until the chains are stitched.
+#
+# Synchronizer flops stay plain DFFHQN and out of the chains, so that
+# each first stage drives its second stage alone and no scan mux sits
+# where a metastable value settles.
 set block       [ord::get_db_block]
 set db          [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped     0
 set inverted    0
+set kept        0
 
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^DFFHQN?x([1-4])_ASAP7_75t_(S?L)$} $name -> drive vt]} {
+    continue
+  }
+  if {[string match {*_sync[./]*} [$inst getName]]} {
+    incr kept
     continue
   }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_${vt}]
@@ -46,4 +55,4 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 global_connect
-puts "scan flops: $swapped swapped to SDFH, $inverted with an inverter on Q"
+puts "scan flops: $swapped swapped to SDFH, $inverted with an inverter on Q, $kept synchronizer flops kept"

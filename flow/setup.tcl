@@ -17,20 +17,35 @@ set cell_lefs   [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 set macro_lefs  [list $platform/lef/fakeregfile_128x64.lef \
                       $platform/lef/fakeram7_64x256.lef]
 
-# slow corner only: setup is what placement judges
-set slow_libs {}
-foreach vt {LVT SLVT} {
-  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-                    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-                    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
-                    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+# Placement judges setup at the slow corner alone. The stages from the
+# clock tree on set corners to "slow fast" first, so that hold is
+# repaired at the fast corner. The SRAM views are typical only and serve
+# both corners.
+if {![info exists corners]} {
+  set corners slow
 }
-lappend slow_libs $platform/lib/NLDM/fakeregfile_128x64.lib \
-                  $platform/lib/NLDM/fakeram7_64x256.lib
-
-foreach lib $slow_libs {
-  read_liberty $lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set tag  [dict get {slow SS fast FF} $corner]
+  set libs {}
+  foreach vt {LVT SLVT} {
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+                 $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                 $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+                 $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
+                 $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  }
+  lappend libs $platform/lib/NLDM/fakeregfile_128x64.lib \
+               $platform/lib/NLDM/fakeram7_64x256.lib
+  foreach lib $libs {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 
 # ----------------------------------------------------------------------
@@ -45,7 +60,7 @@ set site        asap7sc7p5t
 # layers
 # ----------------------------------------------------------------------
 set signal_layers  M2-M7
-set clock_layers   M4-M7
+set clock_layers   M5-M6
 set pin_layer_x    M4
 set pin_layer_y    M5
 

@@ -69,14 +69,12 @@ module elenc_apb_if (
   // for the acknowledge of a dropped one to fall.
   elenc_sync u_acknowledge_sync (
     .clk      (clk),
-    .rst_n    (1'b1),
     .async_in (acknowledge_async),
     .sync_out (acknowledge)
   );
 
   elenc_sync u_core_running_sync (
     .clk      (clk),
-    .rst_n    (1'b1),
     .async_in (core_running_async),
     .sync_out (core_running)
   );

@@ -5,16 +5,17 @@
 module elenc_dequant
   import elenc_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter  int LANES   = 4,
+  localparam int INDEX_W = index_width(LANES)
 ) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                in_valid,
-  input  logic [3:0]          in_index,
+  input  logic [INDEX_W-1:0]  in_index,
   input  logic [LANES*16-1:0] in_data,
   input  logic [5:0]          in_qp,
   output logic                out_valid,
-  output logic [3:0]          out_index,
+  output logic [INDEX_W-1:0]  out_index,
   output logic [LANES*16-1:0] out_data
 );
 
@@ -26,7 +27,7 @@ module elenc_dequant
   logic signed [25:0] rounded       [LANES];
 
   logic               stage_valid;
-  logic [3:0]         stage_index;
+  logic [INDEX_W-1:0] stage_index;
 
   // ====================================================================
   // Products

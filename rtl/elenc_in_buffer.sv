@@ -2,73 +2,88 @@
 // elenc_in_buffer.sv    input registers, tile buffers and row reads
 // ----------------------------------------------------------------------
 
-module elenc_in_buffer (
-  input  logic        clk,
-  input  logic        rst_n,
+module elenc_in_buffer
+  import elenc_pkg::*;
+#(
+  parameter  int LANES   = 4,
+  localparam int INDEX_W = index_width(LANES)
+) (
+  input  logic                clk,
+  input  logic                rst_n,
 
-  input  logic        src_valid,
-  output logic        src_ready,
-  input  logic [47:0] src_data,
-  input  logic        base_valid,
-  output logic        base_ready,
-  input  logic [39:0] base_data,
-  input  logic        base_frame_start,
-  input  logic        base_row_start,
-  input  logic [1:0]  base_comp,
+  input  logic                src_valid,
+  output logic                src_ready,
+  input  logic [47:0]         src_data,
+  input  logic                base_valid,
+  output logic                base_ready,
+  input  logic [39:0]         base_data,
+  input  logic                base_frame_start,
+  input  logic                base_row_start,
+  input  logic [1:0]          base_comp,
 
-  input  logic [7:0]  rec_delivered,
+  input  logic [7:0]          rec_delivered,
 
-  input  logic        row_issue,
-  output logic        row_available,
-  output logic        head_first_row,
-  output logic        head_last_row,
-  output logic        head_frame_start,
-  output logic        head_row_start,
-  output logic [1:0]  head_comp,
+  input  logic                row_issue,
+  output logic                row_available,
+  output logic                head_first_row,
+  output logic                head_last_row,
+  output logic                head_frame_start,
+  output logic                head_row_start,
+  output logic [1:0]          head_comp,
 
-  output logic        issue_valid,
-  output logic [3:0]  issue_index,
-  output logic [47:0] issue_src,
-  output logic [39:0] issue_base,
+  output logic                issue_valid,
+  output logic [INDEX_W-1:0]  issue_index,
+  output logic [LANES*12-1:0] issue_src,
+  output logic [LANES*10-1:0] issue_base,
 
-  output logic        drained
+  output logic                drained
 );
 
-  logic        src_valid_pin;
-  logic        src_ready_sent;
-  logic [47:0] src_data_pin;
-  logic        base_valid_pin;
-  logic        base_ready_sent;
-  logic [39:0] base_data_pin;
-  logic        base_frame_start_pin;
-  logic        base_row_start_pin;
-  logic [1:0]  base_comp_pin;
+  localparam int BEATS      = tile_beats(LANES);
+  localparam int LINE_BEATS = line_beats(LANES);
+  localparam int LINE_W     = $clog2(LINE_BEATS);
+  localparam int WORD_BEATS = 4 / LANES;
+  localparam int POINTER_W  = 7 + $clog2(WORD_BEATS);
 
-  logic        src_ready_held;
-  logic        base_ready_held;
-  logic        src_take;
-  logic        base_take;
-  logic [6:0]  src_write_pointer;
-  logic [6:0]  base_write_pointer;
-  logic [7:0]  src_pending;
-  logic [7:0]  base_pending;
-  logic [7:0]  base_accepted;
-  logic [7:0]  src_room;
-  logic [7:0]  base_room;
+  logic                 src_valid_pin;
+  logic                 src_ready_sent;
+  logic [47:0]          src_data_pin;
+  logic                 base_valid_pin;
+  logic                 base_ready_sent;
+  logic [39:0]          base_data_pin;
+  logic                 base_frame_start_pin;
+  logic                 base_row_start_pin;
+  logic [1:0]           base_comp_pin;
 
-  logic        first_tile;
-  logic        tile_frame_start;
-  logic [3:0]  side_table [0:7];
+  logic                 src_ready_held;
+  logic                 base_ready_held;
+  logic                 src_take;
+  logic                 base_take;
+  logic [6:0]           src_write_pointer;
+  logic [6:0]           base_write_pointer;
+  logic [7:0]           src_pending;
+  logic [7:0]           base_pending;
+  logic [7:0]           base_accepted;
+  logic [7:0]           src_room;
+  logic [7:0]           base_room;
 
-  logic        second_beat;
-  logic        read_beat;
-  logic        read_valid;
-  logic [3:0]  read_index;
-  logic [6:0]  read_pointer;
-  logic        src_row_present;
-  logic        base_row_present;
-  logic [47:0] src_read_data;
-  logic [39:0] base_read_data;
+  logic                 first_tile;
+  logic                 tile_frame_start;
+  logic [3:0]           side_table [0:7];
+
+  logic                 in_row;
+  logic                 beat;
+  logic                 read_word;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [6:0]           read_address;
+  logic                 read_valid;
+  logic [INDEX_W-1:0]   read_index;
+  logic                 src_row_present;
+  logic                 base_row_present;
+  logic [47:0]          src_read_data;
+  logic [39:0]          base_read_data;
+  logic [47:0]          src_word;
+  logic [39:0]          base_word;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -104,8 +119,9 @@ module elenc_in_buffer (
     .write_enable  (src_take),
     .write_address (src_write_pointer),
     .write_data    (src_data_pin),
-    .read_enable   (read_beat),
-    .read_address  (read_pointer),
+    .write_mask    ({48{1'b1}}),
+    .read_enable   (read_word),
+    .read_address  (read_address),
     .read_data     (src_read_data)
   );
 
@@ -116,8 +132,9 @@ module elenc_in_buffer (
     .write_enable  (base_take),
     .write_address (base_write_pointer),
     .write_data    (base_data_pin),
-    .read_enable   (read_beat),
-    .read_address  (read_pointer),
+    .write_mask    ({40{1'b1}}),
+    .read_enable   (read_word),
+    .read_address  (read_address),
     .read_data     (base_read_data)
   );
 
@@ -132,8 +149,8 @@ module elenc_in_buffer (
     end else begin
       src_write_pointer  <= src_write_pointer + 7'(src_take);
       base_write_pointer <= base_write_pointer + 7'(base_take);
-      src_pending        <= src_pending + 8'(src_take) - 8'(read_beat);
-      base_pending       <= base_pending + 8'(base_take) - 8'(read_beat);
+      src_pending        <= src_pending + 8'(src_take) - 8'(read_word);
+      base_pending       <= base_pending + 8'(base_take) - 8'(read_word);
       base_accepted      <= base_accepted + 8'(base_take);
     end
   end
@@ -181,28 +198,30 @@ module elenc_in_buffer (
   end
 
   // row reads
-  // Both beats of a row are read back to back, so a row is offered only
-  // when both streams hold it, counting a beat still in the pin register.
+  // The beats of a row follow in consecutive cycles, and each SRAM word
+  // is read at its first beat. A row is offered only when both streams
+  // hold both of its words, counting a word still in the pin register.
   assign src_row_present  = src_pending[7:1] != 7'd0 || (src_pending[0] && src_take);
   assign base_row_present = base_pending[7:1] != 7'd0 || (base_pending[0] && base_take);
-  assign row_available    = src_row_present && base_row_present && !second_beat;
-  assign read_beat        = row_issue || second_beat;
+  assign in_row           = read_pointer[LINE_W-1:0] != '0;
+  assign row_available    = src_row_present && base_row_present && !in_row;
+  assign beat             = row_issue || in_row;
+  assign read_word        = beat && read_pointer % POINTER_W'(WORD_BEATS) == '0;
+  assign read_address     = read_pointer[POINTER_W-1 -: 7];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      second_beat  <= 1'b0;
-      read_pointer <= 7'd0;
+      read_pointer <= '0;
     end else begin
-      second_beat  <= row_issue;
-      read_pointer <= read_pointer + 7'(read_beat);
+      read_pointer <= read_pointer + POINTER_W'(beat);
     end
   end
 
-  assign head_first_row   = read_pointer[3:0] == 4'd0;
-  assign head_last_row    = read_pointer[3:0] == 4'd14;
-  assign head_frame_start = side_table[read_pointer[6:4]][3];
-  assign head_row_start   = side_table[read_pointer[6:4]][2];
-  assign head_comp        = side_table[read_pointer[6:4]][1:0];
+  assign head_first_row   = read_pointer[INDEX_W-1:0] == '0;
+  assign head_last_row    = read_pointer[INDEX_W-1:0] == INDEX_W'(BEATS - LINE_BEATS);
+  assign head_frame_start = side_table[read_pointer[POINTER_W-1 -: 3]][3];
+  assign head_row_start   = side_table[read_pointer[POINTER_W-1 -: 3]][2];
+  assign head_comp        = side_table[read_pointer[POINTER_W-1 -: 3]][1:0];
 
   // read stage and SRAM output registers
   always_ff @(posedge clk) begin
@@ -210,16 +229,30 @@ module elenc_in_buffer (
       read_valid  <= 1'b0;
       issue_valid <= 1'b0;
     end else begin
-      read_valid  <= read_beat;
+      read_valid  <= beat;
       issue_valid <= read_valid;
     end
   end
 
+  // The SRAM keeps its output until the next read, so registers loaded
+  // in every cycle hold a word for all of its beats.
   always_ff @(posedge clk) begin
-    read_index  <= read_pointer[3:0];
+    read_index  <= read_pointer[INDEX_W-1:0];
     issue_index <= read_index;
-    issue_src   <= src_read_data;
-    issue_base  <= base_read_data;
+    src_word    <= src_read_data;
+    base_word   <= base_read_data;
+  end
+
+  // lanes of the beat
+  if (WORD_BEATS == 1) begin : g_whole_word
+    assign issue_src  = src_word;
+    assign issue_base = base_word;
+  end else begin : g_word_part
+    logic [$clog2(WORD_BEATS)-1:0] part;
+
+    assign part       = issue_index[$clog2(WORD_BEATS)-1:0];
+    assign issue_src  = src_word[LANES*12*part +: LANES*12];
+    assign issue_base = base_word[LANES*10*part +: LANES*10];
   end
 
   // empty
@@ -233,8 +266,8 @@ module elenc_in_buffer (
     src_pending <= 8'd128);
 
   no_read_of_write : assert property (@(posedge clk) disable iff (!rst_n)
-    read_beat |-> (!src_take || src_write_pointer != read_pointer) &&
-                  (!base_take || base_write_pointer != read_pointer));
+    read_word |-> (!src_take || src_write_pointer != read_address) &&
+                  (!base_take || base_write_pointer != read_address));
 
   row_read_in_buffer : assert property (@(posedge clk) disable iff (!rst_n)
     row_issue |-> row_available);

@@ -114,6 +114,7 @@ module elenc_level_store (
     .write_enable  (write_low),
     .write_address ({write_slot[2:0], zz_index}),
     .write_data    (zz_data),
+    .write_mask    ({64{1'b1}}),
     .read_enable   (read && !read_slot[3]),
     .read_address  ({read_slot[2:0], read_beat}),
     .read_data     (low_read_data)
@@ -126,6 +127,7 @@ module elenc_level_store (
     .write_enable  (write_high),
     .write_address ({write_slot[2:0], zz_index}),
     .write_data    (zz_data),
+    .write_mask    ({64{1'b1}}),
     .read_enable   (read && read_slot[3]),
     .read_address  ({read_slot[2:0], read_beat}),
     .read_data     (high_read_data)

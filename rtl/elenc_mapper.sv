@@ -5,20 +5,21 @@
 module elenc_mapper
   import elenc_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter  int LANES   = 4,
+  localparam int INDEX_W = index_width(LANES)
 ) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                in_valid,
-  input  logic [3:0]          in_index,
+  input  logic [INDEX_W-1:0]  in_index,
   input  logic [LANES*12-1:0] in_src,
   input  logic [LANES*10-1:0] in_base,
   input  logic [255:0]        curve,
   output logic                pred_valid,
-  output logic [3:0]          pred_index,
+  output logic [INDEX_W-1:0]  pred_index,
   output logic [LANES*12-1:0] pred_data,
   output logic                res_valid,
-  output logic [3:0]          res_index,
+  output logic [INDEX_W-1:0]  res_index,
   output logic [LANES*13-1:0] res_data
 );
 
@@ -47,7 +48,7 @@ module elenc_mapper
   logic [11:0]        clipped    [LANES];
 
   logic [3:0]         stage_valid;
-  logic [3:0]         stage_index [4];
+  logic [INDEX_W-1:0] stage_index [4];
 
   // ====================================================================
   // Piece selection
@@ -55,7 +56,7 @@ module elenc_mapper
 
   // The curve is valid in the cycle of beat 0 only. That beat compares
   // against the input and every later beat against the held copy.
-  assign first_beat = in_valid && in_index == 4'd0;
+  assign first_beat = in_valid && in_index == '0;
 
   always_ff @(posedge clk) begin
     if (first_beat) begin

@@ -8,7 +8,45 @@ package elenc_pkg;
   // Tile geometry
   // ====================================================================
 
-  localparam int TILE_BEATS = 16;
+  // Functions of the lane count, for LANES = 2 and LANES = 4:
+  //
+  //   tile_beats(lanes)          beats of one tile                 32  16
+  //   index_width(lanes)         width of a beat index              5   4
+  //   line_beats(lanes)          beats of one 8-value line          4   2
+  //   level_beat_period(lanes)   cycles between zigzag beats        2   1
+  //   transpose_fill(lanes)      inverse array fill                33  17
+  //   zigzag_latency(lanes)      zigzag input to output            33  17
+  //   stat_offset(lanes)         quantizer stat_valid              40  24
+  //   level_offset(lanes)        zigzag beat 0                     40  24
+  //   recon_offset(lanes)        inverse row pass beat 0           52  35
+  //   row_latency(lanes)         forward row pass                   6   4
+  //   idct_row_latency(lanes)    inverse row pass                   5   4
+  //   fe_latency(lanes)          mapper input to transposition     11   9
+  //
+  // Latencies and the fill count cycles from an input beat to the
+  // matching output beat, and offsets count cycles after the cycle in
+  // which rd_start of the forward array is high. The localparams keep
+  // the LANES = 4 values.
+
+  function automatic int tile_beats(int lanes);
+    return 64 / lanes;
+  endfunction
+
+  function automatic int index_width(int lanes);
+    return $clog2(64 / lanes);
+  endfunction
+
+  function automatic int line_beats(int lanes);
+    return 8 / lanes;
+  endfunction
+
+  // The zigzag array gives four levels per beat, one level store word,
+  // so its 16 beats are spread evenly over the tile period.
+  function automatic int level_beat_period(int lanes);
+    return tile_beats(lanes) / 16;
+  endfunction
+
+  localparam int TILE_BEATS = tile_beats(4);
 
   // ====================================================================
   // Transform constants
@@ -413,28 +451,50 @@ package elenc_pkg;
   localparam int IDCT_COL_LATENCY = 5;
   localparam int IDCT_ROW_LATENCY = 4;
 
+  // The row passes wait for the last beat of a line, which comes later
+  // at two lanes.
+  function automatic int row_latency(int lanes);
+    return lanes == 2 ? 6 : ROW_LATENCY;
+  endfunction
+
+  function automatic int idct_row_latency(int lanes);
+    return lanes == 2 ? 5 : IDCT_ROW_LATENCY;
+  endfunction
+
   // mapper input to forward transposition write
-  localparam int FE_LATENCY = MAP_LATENCY + ROW_LATENCY;
+  function automatic int fe_latency(int lanes);
+    return MAP_LATENCY + row_latency(lanes);
+  endfunction
+
+  localparam int FE_LATENCY = fe_latency(4);
 
   // ====================================================================
   // Transposition timing
   // ====================================================================
 
-  // tile_ready rises in the cycle after write beat 15, and rd_start may
-  // be high from that cycle on. rd_start high in cycle r gives read
-  // beat 0 in cycle r + 1. Line j of the tile is sampled from the array
-  // at the end of cycle r + 2j, so a write beat 2j or 2j + 1 of the next
-  // tile may be valid from cycle r + 2j on, and never earlier. A start
-  // in the first cycle of tile_ready meets this for any next tile whose
-  // beats follow the last one.
+  // tile_ready rises in the cycle after the last write beat, and
+  // rd_start may be high from that cycle on. rd_start high in cycle r
+  // gives read beat 0 in cycle r + 1. Line j of the tile is sampled from
+  // the array at the end of cycle r + line_beats * j, so a write into
+  // line j of the next tile may be valid from that cycle on, and never
+  // earlier. A start in the first cycle of tile_ready meets this for any
+  // next tile whose beats follow the last one.
   localparam int TRANSPOSE_READ_DELAY = 1;
 
-  // The inverse array starts its own read after the write of beat 15,
-  // so read beat 0 follows write beat 0 by this many cycles.
-  localparam int TRANSPOSE_FILL = TILE_BEATS + 1;
+  // The inverse array starts its own read after its last write beat, so
+  // read beat 0 follows write beat 0 by this many cycles.
+  function automatic int transpose_fill(int lanes);
+    return tile_beats(lanes) + 1;
+  endfunction
+
+  localparam int TRANSPOSE_FILL = transpose_fill(4);
 
   // zigzag input beat 0 to output beat 0
-  localparam int ZIGZAG_LATENCY = TILE_BEATS + 1;
+  function automatic int zigzag_latency(int lanes);
+    return tile_beats(lanes) + 1;
+  endfunction
+
+  localparam int ZIGZAG_LATENCY = zigzag_latency(4);
 
   // ====================================================================
   // Back end offsets
@@ -448,16 +508,23 @@ package elenc_pkg;
   localparam int QUANT_OFFSET = TRANSPOSE_READ_DELAY + COL_LATENCY;
 
   // stat_valid
-  localparam int STAT_OFFSET  = QUANT_OFFSET + TILE_BEATS - 1
-                                + QUANT_LATENCY + 2;
+  function automatic int stat_offset(int lanes);
+    return QUANT_OFFSET + tile_beats(lanes) - 1 + QUANT_LATENCY + 2;
+  endfunction
 
   // zigzag beat 0
-  localparam int LEVEL_OFFSET = QUANT_OFFSET + QUANT_LATENCY
-                                + ZIGZAG_LATENCY;
+  function automatic int level_offset(int lanes);
+    return QUANT_OFFSET + QUANT_LATENCY + zigzag_latency(lanes);
+  endfunction
 
   // inverse row pass beat 0
-  localparam int RECON_OFFSET = QUANT_OFFSET + QUANT_LATENCY
-                                + DEQUANT_LATENCY + IDCT_COL_LATENCY
-                                + TRANSPOSE_FILL + IDCT_ROW_LATENCY;
+  function automatic int recon_offset(int lanes);
+    return QUANT_OFFSET + QUANT_LATENCY + DEQUANT_LATENCY + IDCT_COL_LATENCY
+           + transpose_fill(lanes) + idct_row_latency(lanes);
+  endfunction
+
+  localparam int STAT_OFFSET  = stat_offset(4);
+  localparam int LEVEL_OFFSET = level_offset(4);
+  localparam int RECON_OFFSET = recon_offset(4);
 
 endpackage

@@ -5,17 +5,18 @@
 module elenc_quant
   import elenc_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter  int LANES   = 4,
+  localparam int INDEX_W = index_width(LANES)
 ) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                in_valid,
-  input  logic [3:0]          in_index,
+  input  logic [INDEX_W-1:0]  in_index,
   input  logic [LANES*16-1:0] in_data,
   input  logic [5:0]          qp,
   input  logic [7:0]          dead_zone,
   output logic                out_valid,
-  output logic [3:0]          out_index,
+  output logic [INDEX_W-1:0]  out_index,
   output logic [LANES*16-1:0] out_data,
   output logic [5:0]          out_qp,
   output logic                stat_valid,
@@ -23,6 +24,10 @@ module elenc_quant
   output logic [20:0]         stat_msum,
   output logic [15:0]         stat_est
 );
+
+  // per beat sums of up to LANES levels of at most 32,768
+  localparam int COUNT_W = $clog2(LANES + 1);
+  localparam int SUM_W   = $clog2(LANES) + 16;
 
   logic               tile_start;
   logic [15:0]        tile_reciprocal;
@@ -38,15 +43,15 @@ module elenc_quant
   logic [31:0]        level_total   [LANES];
 
   logic [1:0]         stage_valid;
-  logic [3:0]         stage_index [2];
+  logic [INDEX_W-1:0] stage_index [2];
 
   logic signed [15:0] level [LANES];
-  logic [2:0]         beat_nonzero;
-  logic [17:0]        beat_magnitude;
+  logic [COUNT_W-1:0] beat_nonzero;
+  logic [SUM_W-1:0]   beat_magnitude;
   logic               beat_valid;
-  logic [3:0]         beat_index;
-  logic [2:0]         beat_nonzero_count;
-  logic [17:0]        beat_magnitude_sum;
+  logic [INDEX_W-1:0] beat_index;
+  logic [COUNT_W-1:0] beat_nonzero_count;
+  logic [SUM_W-1:0]   beat_magnitude_sum;
   logic [6:0]         nonzero_count;
   logic [20:0]        magnitude_sum;
   logic [21:0]        estimate;
@@ -56,7 +61,7 @@ module elenc_quant
   // ====================================================================
 
   // qp and dead_zone are valid in the cycle of beat 0 only
-  assign tile_start = in_valid && in_index == 4'd0;
+  assign tile_start = in_valid && in_index == '0;
 
   always_ff @(posedge clk) begin
     if (tile_start) begin
@@ -118,7 +123,7 @@ module elenc_quant
 
   // tile QP from the cycle of beat 0 to the next tile's beat 0
   always_ff @(posedge clk) begin
-    if (stage_valid[1] && stage_index[1] == 4'd0) begin
+    if (stage_valid[1] && stage_index[1] == '0) begin
       out_qp <= tile_qp;
     end
   end
@@ -136,9 +141,9 @@ module elenc_quant
     beat_nonzero   = '0;
     beat_magnitude = '0;
     for (int k = 0; k < LANES; k++) begin
-      beat_nonzero   = beat_nonzero + 3'(level[k] != 16'sd0);
-      beat_magnitude = beat_magnitude + 18'(level[k][14:0] ^ {15{level[k][15]}})
-                       + 18'(level[k][15]);
+      beat_nonzero   = beat_nonzero + COUNT_W'(level[k] != 16'sd0);
+      beat_magnitude = beat_magnitude + SUM_W'(level[k][14:0] ^ {15{level[k][15]}})
+                       + SUM_W'(level[k][15]);
     end
   end
 
@@ -150,7 +155,7 @@ module elenc_quant
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin
-      if (beat_index == 4'd0) begin
+      if (beat_index == '0) begin
         nonzero_count <= 7'(beat_nonzero_count);
         magnitude_sum <= 21'(beat_magnitude_sum);
         estimate      <= 22'(beat_magnitude_sum) + 22'({beat_nonzero_count, 1'b0});
@@ -180,7 +185,7 @@ module elenc_quant
       stage_valid <= {stage_valid[0], in_valid};
       out_valid   <= stage_valid[1];
       beat_valid  <= out_valid;
-      stat_valid  <= beat_valid && beat_index == 4'd15;
+      stat_valid  <= beat_valid && beat_index == INDEX_W'(tile_beats(LANES) - 1);
     end
   end
 

@@ -9,6 +9,7 @@ module elenc_regfile #(
   input  logic             write_enable,
   input  logic [6:0]       write_address,
   input  logic [WIDTH-1:0] write_data,
+  input  logic [WIDTH-1:0] write_mask,
   input  logic             read_enable,
   input  logic [6:0]       read_address,
   output logic [WIDTH-1:0] read_data
@@ -16,9 +17,11 @@ module elenc_regfile #(
 
   logic [63:0] macro_read_data;
   logic [63:0] macro_write_data;
+  logic [63:0] macro_write_mask;
 
-  // unused bits written as zero
+  // unused bits never written
   assign macro_write_data = 64'(write_data);
+  assign macro_write_mask = 64'(write_mask);
 
   fakeregfile_128x64 u_macro (
     .rdata_out (macro_read_data),
@@ -28,7 +31,7 @@ module elenc_regfile #(
     .waddr_in  (write_address),
     .wen_in    (write_enable),
     .wdata_in  (macro_write_data),
-    .wmask_in  ({64{1'b1}}),
+    .wmask_in  (macro_write_mask),
     .wclk      (clk)
   );
 

@@ -81,7 +81,6 @@ module elenc_regs (
   // caught by the reset is refused with an error.
   elenc_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (1'b1),
     .async_in (request_async),
     .sync_out (request_seen)
   );

@@ -2,11 +2,8 @@
 // elenc_sync.sv    two-flop level synchronizer
 // ----------------------------------------------------------------------
 
-module elenc_sync #(
-  parameter logic RESET_VALUE = 1'b0
-) (
+module elenc_sync (
   input  logic clk,
-  input  logic rst_n,
   input  logic async_in,
   output logic sync_out
 );
@@ -15,13 +12,8 @@ module elenc_sync #(
   logic stage2;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage1 <= RESET_VALUE;
-      stage2 <= RESET_VALUE;
-    end else begin
-      stage1 <= async_in;
-      stage2 <= stage1;
-    end
+    stage1 <= async_in;
+    stage2 <= stage1;
   end
 
   assign sync_out = stage2;

@@ -2,29 +2,37 @@
 // elenc_transpose.sv    8 x 8 transposition register array
 // ----------------------------------------------------------------------
 
-module elenc_transpose #(
-  parameter int LANES      = 4,
-  parameter bit AUTO_START = 1'b0
+module elenc_transpose
+  import elenc_pkg::*;
+#(
+  parameter  int LANES      = 4,
+  parameter  bit AUTO_START = 1'b0,
+  localparam int INDEX_W    = index_width(LANES)
 ) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                test_enable,
   input  logic                wr_valid,
-  input  logic [3:0]          wr_index,
+  input  logic [INDEX_W-1:0]  wr_index,
   input  logic [LANES*16-1:0] wr_data,
   input  logic                rd_start,
   output logic                rd_valid,
-  output logic [3:0]          rd_index,
+  output logic [INDEX_W-1:0]  rd_index,
   output logic [8*16-1:0]     rd_data,
   output logic                tile_ready
 );
 
-  localparam int WIDTH = 16;
+  localparam int WIDTH      = 16;
+  localparam int LINE_BEATS = line_beats(LANES);
+  localparam int LAST_BEAT  = tile_beats(LANES) - 1;
 
   logic               write_column;
   logic               start;
   logic               latch;
   logic [2:0]         read_line;
+  logic [2:0]         write_line;
+  logic [2:0]         current_line;
+  logic               line_end;
   logic               read_gated_clk;
   logic [WIDTH-1:0]   word      [8][8];
   logic [WIDTH-1:0]   lane_pair [LANES][LANES];
@@ -37,15 +45,15 @@ module elenc_transpose #(
   // The array alternates orientation from tile to tile. A tile written
   // with write_column low fills rows and is read by columns, and the
   // next tile fills the columns that this read frees. With AUTO_START
-  // the read starts in the cycle after write beat 15, as if rd_start
-  // were high in that cycle.
+  // the read starts in the cycle after the last write beat, as if
+  // rd_start were high in that cycle.
   assign start = AUTO_START ? tile_ready : rd_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_column <= 1'b0;
       tile_ready   <= 1'b0;
-    end else if (wr_valid && wr_index == 4'd15) begin
+    end else if (wr_valid && wr_index == INDEX_W'(LAST_BEAT)) begin
       write_column <= !write_column;
       tile_ready   <= 1'b1;
     end else if (start) begin
@@ -77,8 +85,8 @@ module elenc_transpose #(
       logic [WIDTH-1:0] stored;
 
       assign word_enable = wr_valid &&
-                           (write_column ? wr_index == 4'(2*c + r/LANES)
-                                         : wr_index == 4'(2*r + c/LANES));
+                           (write_column ? wr_index == INDEX_W'(LINE_BEATS*c + r/LANES)
+                                         : wr_index == INDEX_W'(LINE_BEATS*r + c/LANES));
 
       elenc_clock_gate u_word_gate (
         .clk         (clk),
@@ -100,12 +108,14 @@ module elenc_transpose #(
   // ====================================================================
 
   // With rd_start high in cycle r, line j is sampled at the end of
-  // cycle r + 2j and stays on rd_data for read beats 2j and 2j + 1. A
-  // write beat 2j or 2j + 1 of the next tile may be valid from cycle
-  // r + 2j on, because the sample takes the word from before the edge
-  // at which that write lands.
-  assign latch     = start || (rd_valid && rd_index[0] && rd_index[3:1] != 3'd7);
-  assign read_line = start ? 3'd0 : rd_index[3:1] + 3'd1;
+  // cycle r + LINE_BEATS j and stays on rd_data for that line's read
+  // beats. A write into line j of the next tile may be valid from that
+  // cycle on, because the sample takes the word from before the edge at
+  // which that write lands.
+  assign current_line = 3'(rd_index / INDEX_W'(LINE_BEATS));
+  assign line_end     = rd_index % INDEX_W'(LINE_BEATS) == INDEX_W'(LINE_BEATS - 1);
+  assign latch        = start || (rd_valid && line_end && current_line != 3'd7);
+  assign read_line    = start ? 3'd0 : current_line + 3'd1;
 
   for (genvar e = 0; e < 8; e++) begin : g_element
     assign read_word[WIDTH*e +: WIDTH] = write_column ? word[e][read_line]
@@ -126,13 +136,13 @@ module elenc_transpose #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
-      rd_index <= 4'd0;
+      rd_index <= '0;
     end else if (start) begin
       rd_valid <= 1'b1;
-      rd_index <= 4'd0;
+      rd_index <= '0;
     end else if (rd_valid) begin
-      rd_valid <= rd_index != 4'd15;
-      rd_index <= rd_index + 4'd1;
+      rd_valid <= rd_index != INDEX_W'(LAST_BEAT);
+      rd_index <= rd_index + 1'b1;
     end
   end
 
@@ -141,10 +151,12 @@ module elenc_transpose #(
   // ====================================================================
 
   // next tile writes only lines that this read has sampled
+  assign write_line = 3'(wr_index / INDEX_W'(LINE_BEATS));
+
   write_after_read : assert property (@(posedge clk) disable iff (!rst_n)
-    wr_valid |-> (start ? wr_index[3:1] == 3'd0
+    wr_valid |-> (start ? write_line == 3'd0
                         : !tile_ready &&
-                          (!rd_valid || {1'b0, wr_index[3:1]} <= rd_index[3:1] + rd_index[0])));
+                          (!rd_valid || {1'b0, write_line} <= {1'b0, current_line} + 4'(line_end))));
 
   start_on_whole_tile : assert property (@(posedge clk) disable iff (!rst_n)
     rd_start |-> tile_ready);

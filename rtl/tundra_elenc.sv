@@ -5,7 +5,7 @@
 module tundra_elenc
   import elenc_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -63,6 +63,8 @@ module tundra_elenc
   // Signals
   // ====================================================================
 
+  localparam int INDEX_W = index_width(LANES);
+
   // resets
   logic                core_released;
   logic                core_reset_n;
@@ -114,9 +116,9 @@ module tundra_elenc
   logic                head_row_start;
   logic [1:0]          head_comp;
   logic                issue_valid;
-  logic [3:0]          issue_index;
-  logic [47:0]         issue_src;
-  logic [39:0]         issue_base;
+  logic [INDEX_W-1:0]  issue_index;
+  logic [LANES*12-1:0] issue_src;
+  logic [LANES*10-1:0] issue_base;
   logic                drained;
 
   // tile control
@@ -138,43 +140,43 @@ module tundra_elenc
 
   // datapath
   logic                pred_valid;
-  logic [3:0]          pred_index;
-  logic [47:0]         pred_data;
+  logic [INDEX_W-1:0]  pred_index;
+  logic [LANES*12-1:0] pred_data;
   logic                res_valid;
-  logic [3:0]          res_index;
+  logic [INDEX_W-1:0]  res_index;
   logic [LANES*13-1:0] res_data;
   logic                row_valid;
-  logic [3:0]          row_index;
+  logic [INDEX_W-1:0]  row_index;
   logic [LANES*16-1:0] row_data;
   logic                forward_valid;
-  logic [3:0]          forward_index;
+  logic [INDEX_W-1:0]  forward_index;
   logic [8*16-1:0]     forward_data;
   logic                tile_ready;
   logic                col_valid;
-  logic [3:0]          col_index;
+  logic [INDEX_W-1:0]  col_index;
   logic [LANES*16-1:0] col_data;
   logic                level_valid;
-  logic [3:0]          level_index;
+  logic [INDEX_W-1:0]  level_index;
   logic [LANES*16-1:0] level_data;
   logic [5:0]          level_qp;
   logic                stat_valid;
   logic [15:0]         stat_est;
   logic                zz_valid;
   logic [3:0]          zz_index;
-  logic [LANES*16-1:0] zz_data;
+  logic [63:0]         zz_data;
   logic [5:0]          zz_qp;
   logic                dequant_valid;
-  logic [3:0]          dequant_index;
+  logic [INDEX_W-1:0]  dequant_index;
   logic [LANES*16-1:0] dequant_data;
   logic                icol_valid;
-  logic [3:0]          icol_index;
+  logic [INDEX_W-1:0]  icol_index;
   logic [LANES*16-1:0] icol_data;
   logic                inverse_valid;
-  logic [3:0]          inverse_index;
+  logic [INDEX_W-1:0]  inverse_index;
   logic [8*16-1:0]     inverse_data;
   logic                rres_valid;
-  logic [3:0]          rres_index;
-  logic [63:0]         rres_data;
+  logic [INDEX_W-1:0]  rres_index;
+  logic [LANES*16-1:0] rres_data;
   logic                inverse_first;
   logic                pred_start;
 
@@ -187,14 +189,12 @@ module tundra_elenc
   // released so scan shift reaches every flop.
   elenc_sync u_core_reset_sync (
     .clk      (core_clk),
-    .rst_n    (1'b1),
     .async_in (core_rst_n),
     .sync_out (core_released)
   );
 
   elenc_sync u_apb_reset_sync (
     .clk      (pclk),
-    .rst_n    (1'b1),
     .async_in (presetn),
     .sync_out (apb_released)
   );
@@ -272,7 +272,9 @@ module tundra_elenc
   // Front end
   // ====================================================================
 
-  elenc_in_buffer u_in_buffer (
+  elenc_in_buffer #(
+    .LANES (LANES)
+  ) u_in_buffer (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .src_valid        (src_valid),
@@ -408,7 +410,7 @@ module tundra_elenc
   );
 
   // the quantizer takes the tile QP with the tile's first beat
-  assign quant_start = col_valid && col_index == 4'd0;
+  assign quant_start = col_valid && col_index == '0;
 
   elenc_quant #(
     .LANES (LANES)
@@ -525,12 +527,12 @@ module tundra_elenc
 
   // The prediction read runs two cycles ahead of the inverse row pass,
   // one for the SRAM and one for its output register.
-  assign inverse_first = inverse_valid && inverse_index == 4'd0;
+  assign inverse_first = inverse_valid && inverse_index == '0;
 
-  if (IDCT_ROW_LATENCY == 2) begin : g_pred_start
+  if (idct_row_latency(LANES) == 2) begin : g_pred_start
     assign pred_start = inverse_first;
   end else begin : g_pred_start_delayed
-    localparam int DELAY = IDCT_ROW_LATENCY - 2;
+    localparam int DELAY = idct_row_latency(LANES) - 2;
 
     logic [DELAY-1:0] delay_line;
 
@@ -545,7 +547,9 @@ module tundra_elenc
     assign pred_start = delay_line[DELAY-1];
   end
 
-  elenc_recon u_recon (
+  elenc_recon #(
+    .LANES (LANES)
+  ) u_recon (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
     .commit             (commit),

@@ -2,14 +2,14 @@
 # break_floorplan.tcl    faulty floorplan for the check's own test
 # ----------------------------------------------------------------------
 
-# Moves the prediction store 30 um west and the first source pin to the
+# Moves the prediction store 30 um west and the src_valid pin to the
 # east edge, so that the floorplan check must fail.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 foreach inst [$block getInsts] {
-  if {[string match *u_pred_ram/* [$inst getName]] && [[$inst getMaster] isBlock]} {
+  if {[string match {*u_pred_ram[./]*} [$inst getName]] && [[$inst getMaster] isBlock]} {
     lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x - 30 * $dbu}] $y

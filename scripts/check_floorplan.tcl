@@ -27,14 +27,16 @@ proc um {value} {
 # ----------------------------------------------------------------------
 # targets
 # ----------------------------------------------------------------------
-set utilization   0.47
-set utilization_tolerance 0.01
-set aspect        1.5
-set aspect_tolerance 0.005
-set keepout       10.0
-set flush         2.2
-set signal_layers M2-M7
-set supply_layers {M8 M9}
+set utilization            0.47
+set utilization_tolerance  0.01
+set aspect                 1.5
+set aspect_tolerance       0.005
+set keepout                10.0
+set signal_layers          M2-M7
+set supply_layers          {M8 M9}
+
+# flush: within one step of the 2.16 um macro grid
+set flush                  2.2
 
 # Macro places: core edges that it must touch, the side its pins face,
 # and the span of its centre as a share of the core width.
@@ -67,10 +69,10 @@ set pin_targets {
 # ----------------------------------------------------------------------
 # outline
 # ----------------------------------------------------------------------
-set die    [$block getDieArea]
-set core   [$block getCoreArea]
-set die_w  [um [$die dx]]
-set die_h  [um [$die dy]]
+set die     [$block getDieArea]
+set core    [$block getCoreArea]
+set die_w   [um [$die dx]]
+set die_h   [um [$die dy]]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
@@ -121,7 +123,7 @@ proc pin_side {inst} {
 foreach {name master edges facing low high} $macro_targets {
   set found {}
   foreach inst $macros {
-    if {[[$inst getMaster] getName] eq $master && [string match *${name}/* [$inst getName]]} {
+    if {[[$inst getMaster] getName] eq $master && [string match "*${name}\[./\]*" [$inst getName]]} {
       lappend found $inst
     }
   }

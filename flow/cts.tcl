@@ -1,0 +1,161 @@
+# ----------------------------------------------------------------------
+# cts.tcl    core clock tree, SRAM clocks and repair at two corners
+# ----------------------------------------------------------------------
+
+set corners {slow fast}
+source flow/setup.tcl
+
+read_db $results/3_place.odb
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------
+# The tree builder would give the SRAMs a macro tree of their own, which
+# reaches them far earlier than the flops. Their clock pins leave the
+# net while the tree is built and then join a leaf of the register tree.
+# Each pin keeps the source of its net, a clock port or a clock gate.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set source ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {core_clk pclk}} {
+        set source [$bterm getName]
+      }
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set source [[$driver getInst] getName]
+      }
+    }
+    if {$source ne ""} {
+      lappend sram_clocks [list $iterm $source]
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAM clock pins: [llength $sram_clocks] taken off the tree"
+
+# ----------------------------------------------------------------------
+# clock tree
+# ----------------------------------------------------------------------
+# BUFx12f at the root beside the north clock pin, and on the trunks.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+detailed_placement
+
+# Each SRAM clock pin joins the leaf net from its own source whose
+# buffer lies nearest the pin.
+foreach item $sram_clocks {
+  lassign $item iterm source
+  if {[$block findBTerm $source] ne "NULL"} {
+    set top [[$block findBTerm $source] getNet]
+  } else {
+    set top [[[$block findInst $source] findITerm GCLK] getNet]
+  }
+  set pin_x [[$iterm getBBox] xMin]
+  set pin_y [[$iterm getBBox] yMin]
+  set best      $top
+  set best_dist -1
+  set pending   [list $top]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set leaf 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set master [[$load getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[[$load getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[string match SDFH* [$master getName]]} {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [[$driver getInst] getLocation] x y
+        set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best_dist < 0 || $dist < $best_dist} {
+          set best      $net
+          set best_dist $dist
+        }
+      }
+    }
+  }
+  $iterm connect $best
+  puts [format "SRAM clock %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_dist / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------
+# repair
+# ----------------------------------------------------------------------
+# Port budgets now count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+# Setup is repaired with the scan enable at 0, as sign-off times it. Held
+# free, its paths into pclk flops start at the core tree's mean latency,
+# which the crossing bound ignores at the capture end, and they would
+# read 300 ps short although they belong only to the 10 ns shift mode.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 10
+
+# Hold is repaired with the enable free, so that shift paths get it too.
+# Sign-off never times the enable itself, which is constant in either
+# mode, so its own paths are left out here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+
+# clock and repair buffers join the supply nets
+global_connect
+write_db $results/4_cts.odb
+
+# ----------------------------------------------------------------------
+# reports
+# ----------------------------------------------------------------------
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+
+utl::teeFileBegin $reports/4_cts_timing.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+report_design_area
+utl::teeFileEnd
+
+utl::redirectFileBegin $reports/4_cts_paths.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1
+utl::redirectFileEnd

@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------
+# break_check_inputs.tcl    broken netlists and chain files for selftests
+# ----------------------------------------------------------------------
+
+# Run as: tclsh scripts/break_check_inputs.tcl KIND INPUT OUTPUT [ARGUMENT]
+#   unknown_flop  INPUT netlist, ARGUMENT part of a flop name: its D becomes 1'bx
+#   slvt          INPUT netlist: every third LVT cell becomes SLVT
+#   swap_chain    INPUT chain file, ARGUMENT chain: flops 10 and 11 trade places
+if {[llength $argv] < 3} {
+  puts "FAIL break: usage: break_check_inputs.tcl KIND INPUT OUTPUT \[ARGUMENT\]"
+  exit 1
+}
+lassign $argv kind input output argument
+
+set channel [open $input]
+set lines [split [read $channel] "\n"]
+close $channel
+set changed 0
+set result {}
+
+switch -- $kind {
+  unknown_flop {
+    set inside 0
+    foreach line $lines {
+      if {!$changed && [regexp {^\s*(DFF|SDF)\w+_ASAP7_75t_\w+\s} $line] && [string first $argument $line] >= 0} {
+        set inside 1
+      }
+      if {$inside && [regsub {\.D\([^)]*\)} $line ".D(1'bx)" line]} {
+        set inside  0
+        set changed 1
+      }
+      lappend result $line
+    }
+  }
+  slvt {
+    set count 0
+    foreach line $lines {
+      if {[regexp {^(\s*\w+_ASAP7_75t_)L(\s.*)$} $line -> head tail] && ![regexp {TAPCELL|FILLER|DECAP} $head]} {
+        if {[incr count] % 3 == 0} {
+          set line "${head}SL$tail"
+          incr changed
+        }
+      }
+      lappend result $line
+    }
+  }
+  swap_chain {
+    set first  ""
+    set second ""
+    foreach line $lines {
+      if {[regexp "^$argument 10 flop " $line]} {
+        set first [lindex [split $line " "] 3]
+      }
+      if {[regexp "^$argument 11 flop " $line]} {
+        set second [lindex [split $line " "] 3]
+      }
+    }
+    foreach line $lines {
+      if {$first ne "" && $second ne ""} {
+        if {[regexp "^$argument 10 flop " $line]} {
+          set line [join [lreplace [split $line " "] 3 3 $second] " "]
+          incr changed
+        } elseif {[regexp "^$argument 11 flop " $line]} {
+          set line [join [lreplace [split $line " "] 3 3 $first] " "]
+          incr changed
+        }
+      }
+      lappend result $line
+    }
+  }
+  default {
+    puts "FAIL break: unknown kind $kind"
+    exit 1
+  }
+}
+
+if {$changed == 0} {
+  puts "FAIL break: $kind changed nothing in $input"
+  exit 1
+}
+file mkdir [file dirname $output]
+set channel [open $output w]
+puts -nonewline $channel [join $result "\n"]
+close $channel
+puts "break: $kind changed $changed lines of $input into $output"
