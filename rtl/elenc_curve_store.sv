@@ -46,9 +46,9 @@ module elenc_curve_store (
   assign ram_address = tile_read ? tile_curve : access_curve;
 
   // piece merge
-  always_comb begin
-    ram_write_data = curve;
-    ram_write_data[32*access_piece +: 32] = access_write_data;
+  for (genvar piece = 0; piece < 8; piece++) begin : g_merge
+    assign ram_write_data[32*piece +: 32] = access_piece == 3'(piece) ? access_write_data
+                                                                        : curve[32*piece +: 32];
   end
 
   elenc_sram u_curve_ram (
@@ -85,6 +85,14 @@ module elenc_curve_store (
   end
 
   assign access_done      = access_request && access_state == ACCESS_HOLD && (!access_write || access_store);
-  assign access_read_data = curve[32*access_piece +: 32];
+  // piece select
+  always_comb begin
+    access_read_data = '0;
+    for (int piece = 0; piece < 8; piece++) begin
+      if (access_piece == 3'(piece)) begin
+        access_read_data = curve[32*piece +: 32];
+      end
+    end
+  end
 
 endmodule

@@ -210,9 +210,10 @@ module elenc_level_store (
       valid0 <= keep0 || word_move;
       valid1 <= keep1 || (keep0 && word_move);
       valid2 <= keep2 || (keep1 && word_move);
-      if (!keep0) begin
+      // Markers load only with a word, so they stay known after reset.
+      if (!keep0 && word_move) begin
         {coef_frame_start, coef_last, coef_first} <= {word_frame, word_last, word_first};
-      end else if (transfer) begin
+      end else if (keep0 && transfer) begin
         {coef_frame_start, coef_last, coef_first} <= marks1;
       end
     end

@@ -33,3 +33,21 @@ sdc  = ["constraints/tundra_elenc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tundra_elenc_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# mutants
+# ----------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "elenc_clock_gate"
+reason = "a wrapper of the kit's integrated clock gate, whose latch the cell model gives"
+
+# ----------------------------------------------------------------------
+# scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped to SDFH before placement and the chains are stitched after it"

@@ -1,0 +1,24 @@
+.. ======================================================================
+.. README.rst    table of runs
+.. ======================================================================
+
+==========
+Run table
+==========
+
+Each run that decided something has a record in this folder. The runs are
+listed in the following table. Slacks are in ps at SS in ``func`` mode,
+hold with ideal clocks unless stated, and area is the placed cell area.
+
+====  =========================  ==========  ========  ======  ======  ========  =====  =========
+Run   Subject                    Stage       WNS       TNS     Hold    Overflow  DRC    Area um2
+====  =========================  ==========  ========  ======  ======  ========  =====  =========
+01    first synthesis, LANES 4   synthesis   n/a       n/a     n/a     n/a       n/a    13,420
+02    LANES = 2, placement       detailed    +2.8      0       +8.0    n/a       n/a    11,967
+                                 placement
+03    curve store for the        RTL         n/a       n/a     n/a     n/a       n/a    n/a
+      mutant analysis
+====  =========================  ==========  ========  ======  ======  ========  =====  =========
+
+Run 01's area is the synthesized area with the macros. Run 02's area is
+from the placement report and leaves the macros out.
