@@ -169,7 +169,8 @@ ignored.
 * a write whose ``apb_pstrb`` is not ``4'b1111``;
 * any transfer while the core domain is in reset.
 
-A read that fails returns zero.
+A read that fails returns zero. ``apb_prdata`` changes only in the cycle in
+which a transfer completes, and holds its value between transfers.
 
 3.2 Register map
 ----------------

@@ -258,14 +258,15 @@ def random_case():
     for size in (40, 17, 60, 3, 45, 35):
         rng = case.rng
         qp_min = rng.randrange(32)
-        row_tiles = rng.randrange(1, 24)
+        # long rows too, so every bit of ROW_TILES reaches the account
+        row_tiles = rng.choice((rng.randrange(1, 24), rng.randrange(32, 1024)))
         case.frame(model.FrameSettings(
             curve_sel=sum(rng.randrange(64) << (8 * c) for c in range(4)),
             quant=rng.choice((0, 255, rng.randrange(256))),
             rc_qp=model.rc_qp_register(rng.randrange(64), qp_min,
                                        rng.randrange(qp_min, 64),
                                        rng.random() < 0.7),
-            rc_budget=row_tiles * rng.randrange(20, 4000),
+            rc_budget=row_tiles * rng.randrange(20, min(4000, 0xFFFFF // row_tiles)),
             rc_row_tiles=row_tiles))
         for n in range(size):
             case.tile(rng.choice(contents), comp=rng.randrange(4),
