@@ -132,12 +132,16 @@ rebuild: $(GDS)
 M7_DB       ?= $(FINAL_DB)
 BROKEN_M7_DB = $(FLOW_BUILD)/selftest/broken_m7_channel.odb
 
+# Both read the database as it stands and never rebuild it, since its
+# chain reaches back to synthesis.
 .PHONY: check-m7-channel check-m7-selftest
-check-m7-channel: $(M7_DB)
+check-m7-channel:
+	test -f $(M7_DB)
 	CHECK_DB=$(M7_DB) $(OPENROAD) scripts/check_m7_channel.tcl 2>&1 | tee $(LOGS)/check_m7_channel.log
 
 # The check must fail on a copy of the database with one M7 wire in the channel.
-check-m7-selftest: $(M7_DB)
+check-m7-selftest:
+	test -f $(M7_DB)
 	mkdir -p $(dir $(BROKEN_M7_DB))
 	CHECK_DB=$(M7_DB) BROKEN_DB=$(BROKEN_M7_DB) $(OPENROAD) scripts/break_m7_channel.tcl > $(LOGS)/break_m7_channel.log 2>&1
 	if CHECK_DB=$(BROKEN_M7_DB) $(OPENROAD) scripts/check_m7_channel.tcl > $(LOGS)/check_m7_selftest.log 2>&1; then \
@@ -230,6 +234,32 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only lock,design,bench,coverage --out $(BUILD)/signoff/coverage -j 4
+
+# ----------------------------------------------------------------------
+# own checks
+# ----------------------------------------------------------------------
+include scripts/checks.mk
+
+# ----------------------------------------------------------------------
+# sign-off from a clean checkout
+# ----------------------------------------------------------------------
+# Synthesis to GDS, the sign-off command and the own checks. The own
+# checks run even when the command fails, so both verdicts are kept.
+# /usr/bin/time gives the wall time and the largest single process.
+SIGNOFF_TIME = $(BUILD)/signoff/full_time.txt
+
+.PHONY: signoff signoff-steps
+signoff:
+	mkdir -p $(BUILD)/signoff
+	rc=0; /usr/bin/time -v -o $(SIGNOFF_TIME) $(MAKE) --no-print-directory signoff-steps || rc=$$?; \
+	grep -E 'Elapsed \(wall clock\)|Maximum resident set size' $(SIGNOFF_TIME); exit $$rc
+
+signoff-steps:
+	$(MAKE) --no-print-directory rebuild
+	failed=0; \
+	$(MAKE) --no-print-directory signoff-full || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	exit $$failed
 
 # ----------------------------------------------------------------------
 # continuous integration

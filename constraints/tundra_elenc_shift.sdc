@@ -41,9 +41,10 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------
 # core_clk interfaces
 # ----------------------------------------------------------------------
-# Every port is held to 5 ns of the 10 ns tester period.
+# Every port is held to 5 ns of the 10 ns tester period. The resets are
+# asynchronous and take only the set_max_delay bound below.
 set core_outside [at_mean_arrival core_clk]
-set core_in  [get_ports {core_rst_n src_valid src_data[*] base_valid base_data[*] base_frame_start
+set core_in  [get_ports {src_valid src_data[*] base_valid base_data[*] base_frame_start
                          base_row_start base_comp[*] coef_ready rec_ready bits_valid bits_count[*]
                          scan_in[*] scan_en test_mode}]
 set core_out [get_ports {src_ready base_ready coef_valid coef_data[*] coef_qp[*] coef_first coef_last
@@ -58,7 +59,7 @@ set_output_delay {*}$core_outside -min 0    $core_out
 # pclk interfaces
 # ----------------------------------------------------------------------
 set apb_outside [at_mean_arrival pclk]
-set apb_in  [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+set apb_in  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay  {*}$apb_outside -max 5000 $apb_in
 set_input_delay  {*}$apb_outside -min 0    $apb_in

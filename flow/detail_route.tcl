@@ -12,8 +12,8 @@ file mkdir $reports
 # ----------------------------------------------------------------------
 # routing
 # ----------------------------------------------------------------------
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $reports/5_2_route_drc.rpt -save_guide_updates -verbose 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $reports/5_2_route_drc.rpt -save_guide_updates -verbose 1
 
 # ----------------------------------------------------------------------
 # checks

@@ -13,7 +13,8 @@ read_sdc $func_sdc
 # ----------------------------------------------------------------------
 # fill
 # ----------------------------------------------------------------------
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# each threshold has fillers of its own, to continue its implant
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fillers
 global_connect
 check_placement
@@ -35,8 +36,13 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
 # ----------------------------------------------------------------------
 # reports
 # ----------------------------------------------------------------------
+# The extraction annotates one corner only, so the SPEF is read back
+# into each corner.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/6_final.spef
+}
 
 set reports $build/reports
 file mkdir $reports

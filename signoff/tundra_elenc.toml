@@ -50,4 +50,59 @@ reason = "a wrapper of the kit's integrated clock gate, whose latch the cell mod
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flip-flops are swapped to SDFH before placement and the chains are stitched after it"
+reason = "flip-flops are swapped to SDFH before placement and the chains are stitched after it, so scan_out leaves its RTL tie"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between core_clk and pclk"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "PPROT and the byte address bits are ignored, as the interface specification states"
+
+# ----------------------------------------------------------------------
+# crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["scan_lockup_*", "core_rst_n", "presetn"]
+reason = "in shift mode test_mode holds both internal resets released, and a chain passes between the clocks only through a lockup latch, open while its launching clock is low"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1"]
+reason = "asynchronous core reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.stage1"]
+reason = "asynchronous APB reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_core_reset_sync.sync_out"]
+reason = "the core's reset state, passed to the pclk domain through a two-flop synchronizer so that the APB side answers with PSLVERR"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_if.request", "u_regs.acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_if.request_address", "u_apb_if.request_strobe", "u_apb_if.request_write", "u_apb_if.request_write_data"]
+reason = "held while the request is up; the core takes them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.acknowledge_read_data", "u_regs.acknowledge_error"]
+reason = "held while the acknowledge is up; the APB side takes them only after the synchronized acknowledge rises"
