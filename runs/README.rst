@@ -18,7 +18,10 @@ Run   Subject                    Stage       WNS       TNS     Hold    Overflow 
                                  placement
 03    curve store for the        RTL         n/a       n/a     n/a     n/a       n/a    n/a
       mutant analysis
+04    first pass to GDS          routed,     +4.9      0       -10.1   0         0      see 04
+                                 extracted                     at FF
 ====  =========================  ==========  ========  ======  ======  ========  =====  =========
 
 Run 01's area is the synthesized area with the macros. Run 02's area is
-from the placement report and leaves the macros out.
+from the placement report and leaves the macros out. Run 04's DRC column
+is the router's own count; the sign-off DRC deck was not reached.

@@ -17,24 +17,30 @@ red over the middle third of the die.
 
 ## Targets and results
 
-The figures below come from commit the commit that last changed this file unless a row says
-otherwise. "Not run" means that no run of this repository has measured the
-figure yet.
+The function figures come from commit 3ddbce1 (`make bench`, `make
+mutants`), the placement figures from run 02 on commit 5142adf, and the
+routed figures from run 04, also on commit 5142adf, one RTL step behind
+the repository. "Not run" means that no run of this repository has
+measured the figure yet.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass | `signoff run --only lock,design,bench` |
+| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass | `make bench` |
 | Throughput, sustained, all levels nonzero | 32 cycles per tile at LANES = 2 (16 at 4) | 32 | bench run `workload` |
 | Latency, first input to first reconstructed sample | 160 cycles at LANES = 2 (80 at 4) | 105 | bench run `workload` |
-| Mutants | 26 of 30 and 14 of 20 caught | MUTANT_RESULT | `make mutants` |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 | `make mutants` |
 | Cell count (estimate) | about 49,000 | 59,903 synthesized | runs/02 |
 | Outline | 1.5 : 1 at 47% | 195.642 x 130.410 um at 47.0% | runs/02 |
-| Setup at SS, 941 ps, placed, ideal clocks | WNS >= -47 ps | +2.8 ps, TNS 0 | runs/02 |
+| Setup at SS, placed, ideal clocks | WNS >= -47 ps | +2.8 ps, TNS 0 | runs/02 |
+| Setup at SS, routed, extracted | >= 0 | +4.9 ps | runs/04 |
+| Hold at FF, routed, extracted | >= 0 | -10.1 ps, 3 endpoints | runs/04 |
+| Slew | 0.32 ns at SS | 249 pins over, worst 0.364 ns | runs/04 |
 | SLVT share | at most 32% | 13.4% (placed) | runs/02 |
-| Setup at SS and hold at FF after the clock tree and routing | >= 0 | not run | |
+| Routing | no overflow, no violation | 0 overflow, 0 violations | runs/04 |
+| No block routing on the reserved M7 tracks | none | none of 693 M7 shapes | runs/04, `make check-m7-channel` |
+| LVS (metal traced to every pin) | pass | pass | runs/04 |
 | Static IR drop | at most 3% per rail | not run | |
-| No block routing on the reserved M7 tracks | none | blockage in the floorplan; routed check not run | |
-| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | not run | |
+| DRC and full sign-off | SIGNOFF PASS | not run to the end | runs/04 |
 
 ## Status
 
@@ -47,6 +53,10 @@ Closed:
 - Constraints by mode (`constraints/`), synthesis, floorplan, power grid,
   scan flip-flop swap and placement (`flow/`), with the floorplan and
   constraint checks that CI runs (`scripts/`).
+- Scan stitching, clock tree, routing, fill and GDS as scripted stages,
+  and `make signoff`, which rebuilds to GDS and runs the sign-off command
+  and the own checks (scan shift, four-state simulation, SLVT share,
+  clocks, M7 channel).
 
 Open:
 
@@ -54,11 +64,21 @@ Open:
   (80) state the `LANES = 4` figures. At `LANES = 2`, chosen by the first
   synthesis (runs/01), the plan's goals are 32 and 160. Both stand in
   `signoff/pending`.
-- Scan stitching, clock tree, routing, GDS and the full sign-off run are
-  in progress and are not signed off. The own checks (scan shift, four-state
-  simulation, SLVT share, clock skew and insertion, M7 channel) are written
-  in `scripts/` and have not yet run on a routed database.
-- Coverage is not yet measured, and RTL freeze is not declared.
+- The routed layout (runs/04) predates the last RTL change, misses hold by
+  10.1 ps at FF and the slew limit on 249 pins, and its sign-off run did
+  not reach DRC, power and IR drop. The scan chains mix gated and free
+  clock branches, which cost 11,413 hold buffers.
+- The four-state simulation of the stitched netlist shows `scan_out`
+  unknown in functional mode, because each chain ends on a flip-flop
+  without reset. The clock check finds the level SRAM clock pins 56.4 ps
+  from the mean after the clock tree, against 47 ps.
+- Coverage does not build: Verilator's coverage build fails on a `fork` in
+  the bench. RTL freeze is not declared.
+- Mutant survivors: three are masked by their surroundings (a QP input held
+  for the whole tile, a queue entry rewritten at the next commitment, a
+  flag cleared one beat later with no reader between), and one shows only
+  when a clock gate's test pin rises. Two others led to the new
+  `apb_prdata` and long-row tests.
 
 The design is not signed off.
 
@@ -89,6 +109,8 @@ constraint, floorplan and `signoff --early` checks. Other targets:
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | the same with the mutant analysis |
 | `make vectors` | regenerates `tests/cases` from `model/gen_cases.py` |
+| `make rebuild` | synthesis to GDS on 8 threads, about 72 minutes |
+| `make signoff` | `rebuild`, the full sign-off run and the own checks, with time and peak memory (needs `/usr/bin/time`) |
 | `make layout-picture` | `doc/layout.png` from the placed database |
 
 `build/` holds every generated file and may be a link to a cache folder.
