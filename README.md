@@ -11,7 +11,7 @@ cycle, set from the first synthesis, so a tile takes 32 cycles.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design: macros in grey with their keep-out
+The picture shows the placed design of run 02: macros in grey with their keep-out
 channels, cells coloured by unit, and the reserved M7 channel hatched in
 red over the middle third of the die.
 
