@@ -54,37 +54,53 @@ three final hold misses are two writes into ``u_pred_ram`` (-10.1 and
 4 Sign-off
 ==========
 
-A first ``signoff run signoff/tundra_elenc.toml`` on this layout was cut
-off after nine minutes. What it reached is given in the following table.
+A first ``signoff run`` was cut off after nine minutes. After the
+configuration gained the lockup latches, the ignored APB inputs and every
+crossing, and the shift-mode constraints bounded the reset inputs by
+``set_max_delay`` alone, a second full run on this layout (with the
+synthesized netlist of the same commit) ended in 26 minutes with SIGNOFF
+FAIL: 20 checks passed, 8 failed and the goals are open. The failures are
+given in the following table.
 
-================  =======  ====================================================
-Check             Verdict  Figure or cause
-================  =======  ====================================================
-lock, design      PASS
-placement, grid   PASS
-lvs               PASS     metal and vias traced to every pin
-parasitics        PASS
-corners           PASS
-structure         FAIL     lockup latches and ignored APB inputs not listed
-crossings         FAIL     1,610 crossings without an entry
-electrical        FAIL     249 pins over the 0.32 ns slew limit at SS, worst
-                           0.364 ns in ``u_curve_store``
-slack             FAIL     hold -10.1 ps at FF; shift setup -4.4 ns on the
-                           reset inputs
-coverage          ERROR    Verilator's coverage build fails on a ``fork`` of
-                           the bench (``__Vfork_1__sync`` not declared)
-size, equiv       ERROR    the synthesized netlist was missing during the run
-================  =======  ====================================================
+===========  ==========================================================
+Check        Figure or cause
+===========  ==========================================================
+slack        hold -10.1 ps at FF on three endpoints, 23.4 ps in all;
+             setup +4.9 ps at SS
+electrical   249 pins over the 0.32 ns slew limit at SS, worst 0.364 ns
+             on the curve register fan-out in ``u_curve_store``
+clocks       clock pin slew 83.8 ps at TT on 50 of 9,400 pins, against
+             60 ps
+ir           7.1% on VDD and 7.2% on VSS, against 3%, worst at
+             ``u_src_ram`` in the north-west corner
+drc          44 markers of M6.W.2 and 18 of V7.M7.EN.1 on the power grid
+rtl          3,544 of 9,414 registers differ from the RTL, whose last
+             change came after this layout; the cause was not found
+coverage     Verilator's coverage build fails on a ``fork`` in the bench
+record       ``runs/signoff.csv`` has no row yet
+===========  ==========================================================
 
-The configuration now lists the lockup latches, the ignored APB inputs and
-every crossing with its reason, and the shift-mode constraints bound the
-reset inputs by ``set_max_delay`` alone, which ``signoff --early`` passes
-in both modes. A second full run on this layout is recorded in the run
-table once it ends.
+Lock, size, design, placement, structure, grid, equivalence (6 of 6),
+crossings (9 of 9), bench, LVS, parasitics, corners, macros, gate-level
+simulation (20 of 20 runs on the synthesized and the final netlist),
+power (75.9 mW), routing, constraints, exceptions, SDC and mutants
+passed. The run figures were ``synth_cells=59896``,
+``die_area_um2=25514``, ``core_area_um2=24124``, ``cell_area_um2=9926.2``
+and ``wire_length_um=3.5317e+05``.
+
+The own checks on this layout gave: scan shift PASS (16 chains, 9,388
+flip-flops, no error at ``scan_out`` or in any flip-flop), SLVT share PASS
+(11.0%), M7 channel PASS, four-state FAIL (``scan_out`` unknown in
+functional mode, and the output markers, which the RTL has fixed since),
+and clocks FAIL (core_clk skew 88.4 ps, level SRAM clock pins 55.2 ps from
+the mean against 47 ps). The four-state simulation of the current RTL's
+synthesized netlist passes with no unknown control output.
 
 5 Next
 ======
 
 Order each chain by clock gate so that a chain does not mix gated and free
-branches, repair hold and slew after routing, and rebuild from the current
-RTL.
+branches, gate ``scan_out`` with ``test_mode`` or end each chain on a
+flip-flop with reset, repair hold and slew after routing, feed the corner
+macros from the grid and redraw its M6 straps and V7 vias, and rebuild from
+the current RTL.

@@ -28,7 +28,7 @@ measured the figure yet.
 | Function, bit-exact to the model | every beat | 10 of 10 bench runs pass | `make bench` |
 | Throughput, sustained, all levels nonzero | 32 cycles per tile at LANES = 2 (16 at 4) | 32 | bench run `workload` |
 | Latency, first input to first reconstructed sample | 160 cycles at LANES = 2 (80 at 4) | 105 | bench run `workload` |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 | `make mutants` |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 | runs/04 sign-off run |
 | Cell count (estimate) | about 49,000 | 59,903 synthesized | runs/02 |
 | Outline | 1.5 : 1 at 47% | 195.642 x 130.410 um at 47.0% | runs/02 |
 | Setup at SS, placed, ideal clocks | WNS >= -47 ps | +2.8 ps, TNS 0 | runs/02 |
@@ -39,8 +39,9 @@ measured the figure yet.
 | Routing | no overflow, no violation | 0 overflow, 0 violations | runs/04 |
 | No block routing on the reserved M7 tracks | none | none of 693 M7 shapes | runs/04, `make check-m7-channel` |
 | LVS (metal traced to every pin) | pass | pass | runs/04 |
-| Static IR drop | at most 3% per rail | not run | |
-| DRC and full sign-off | SIGNOFF PASS | not run to the end | runs/04 |
+| Static IR drop | at most 3% per rail | 7.1% VDD, 7.2% VSS | runs/04 |
+| DRC | no class of error beyond a stock block's | 62 markers in two rules on the power grid | runs/04 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed, 8 failed | runs/04 |
 
 ## Status
 
@@ -64,9 +65,10 @@ Open:
   (80) state the `LANES = 4` figures. At `LANES = 2`, chosen by the first
   synthesis (runs/01), the plan's goals are 32 and 160. Both stand in
   `signoff/pending`.
-- The routed layout (runs/04) predates the last RTL change, misses hold by
-  10.1 ps at FF and the slew limit on 249 pins, and its sign-off run did
-  not reach DRC, power and IR drop. The scan chains mix gated and free
+- The routed layout (runs/04) predates the last RTL change. Its sign-off
+  run fails slack (hold -10.1 ps at FF), electrical (249 pins over the slew
+  limit), clocks (clock pin slew at TT), IR drop (7.1%), DRC (62 markers on
+  the power grid), rtl, coverage and record. The scan chains mix gated and free
   clock branches, which cost 11,413 hold buffers.
 - The four-state simulation of the stitched netlist shows `scan_out`
   unknown in functional mode, because each chain ends on a flip-flop
@@ -77,8 +79,10 @@ Open:
 - Mutant survivors: three are masked by their surroundings (a QP input held
   for the whole tile, a queue entry rewritten at the next commitment, a
   flag cleared one beat later with no reader between), and one shows only
-  when a clock gate's test pin rises. Two others led to the new
-  `apb_prdata` and long-row tests.
+  when a clock gate's test pin rises. The fifth, a stuck bit in the
+  product of the cost with the upper bits of `ROW_TILES`, survives the
+  long rows now in the random case and needs a directed rate-control case.
+  The `apb_prdata` check caught the sixth.
 
 The design is not signed off.
 
