@@ -14,6 +14,7 @@ export VERILOG_FILES            = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.f
 export VERILOG_INCLUDE_DIRS     = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.inc[]' $(DESIGN_JSON)))
 export SYNTH_HDL_FRONTEND       = slang
 export SDC_FILE                 = $(PROJECT_ROOT)/constraints/tundra_elenc_func.sdc
+export SYNTH_CANONICALIZE_TCL   = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
 
 # ----------------------------------------------------------------------
 # macros
