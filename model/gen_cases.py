@@ -388,6 +388,16 @@ def extremes_case():
     for n in range(4):
         case.tile(textured(300), row_start=n == 2)
 
+    # QP_MIN and QP_MAX fields above 51 under rate control
+    case.frame(model.FrameSettings(
+        curve_sel=0x03030303, quant=0x55,
+        rc_qp=model.rc_qp_register(40, 58, 63, True),
+        rc_budget=3000, rc_row_tiles=4))
+    for n in range(4):
+        case.tile(textured(300))
+    require([r.qp for r in case.results[-4:]] == [40, 40, 51, 51],
+            "extremes: QP fields above 51 not used as 51")
+
     for site in ("dequant", "estimate", "account_low", "account_high", "qp"):
         require(visible_site(case, site), f"extremes: {site} not visible")
     return case
@@ -468,7 +478,8 @@ def frames_case():
 
 def ratectl_case():
     case = Case("ratectl", 606, "bursty bit counts, QP moving both ways "
-                "to QP_MIN and QP_MAX, step thresholds")
+                "to QP_MIN and QP_MAX, step thresholds, long rows held "
+                "on them")
     for curve in (9, 10, 11):
         case.curves[curve] = ramp_curve(case.rng)
 
@@ -503,6 +514,35 @@ def ratectl_case():
     for n in range(10):
         case.tile(textured(200), row_start=n == 0, bits=bursty)
 
+    # A long row of one repeated tile holds the account exactly on 0, and
+    # after a tile without levels on ROW_BUDGET, so a cost product wrong in
+    # any bit steps the QP. ROW_TILES 32 with an even cost, then 1023 with
+    # an odd cost, give the lowest cost bit both values against a nonzero
+    # ROW_TILES[9:5].
+    for row_tiles, parity in ((32, 0), (1023, 1)):
+        curve = case.curves[9]
+        while True:
+            base, src = textured(200)(case.rng, curve)
+            tile = model.Tile(src, base)
+            estimate = model.run_tile(curve, tile, 26, 0x55).estimate
+            if estimate % 2 == parity and row_tiles * estimate <= 0xFFFFF:
+                break
+        budget = row_tiles * estimate
+        case.frame(model.FrameSettings(
+            curve_sel=0x00000009, quant=0x55,
+            rc_qp=model.rc_qp_register(26, 0, 51, True),
+            rc_budget=budget, rc_row_tiles=row_tiles))
+        accounts = []
+        for n in range(10):
+            content = textured(0) if n == 5 else fixed(base, src)
+            case.tile(content, row_start=n == 0,
+                      bits=lambda rng, result: result.estimate)
+            accounts.append(case.rate_control.account)
+        require(accounts[2:] == [0] * 5 + [budget] * 3,
+                "ratectl: long row account not on the thresholds")
+        require([r.qp for r in case.results[-10:]] == [26] * 10,
+                "ratectl: long row QP moved")
+
     qps = [result.qp for result in case.results]
     steps = {b - a for a, b in zip(qps, qps[1:])}
     require({-1, 1} <= steps, "ratectl: QP does not move both ways")
@@ -510,11 +550,14 @@ def ratectl_case():
     require(visible_site(case, "qp_high"), "ratectl: QP_MAX not reached")
 
     # the bit-count correction must matter
+    firsts = [0]
+    for frame in case.frames[:-1]:
+        firsts.append(firsts[-1] + len(frame.tiles))
     honest = [model.Frame(frame.settings, [
         model.Tile(t.src, t.base, t.comp, t.row_start, t.frame_start,
                    result.estimate)
         for t, result in zip(frame.tiles, case.results[first:])])
-        for frame, first in zip(case.frames, (0, 60, 120, 142))]
+        for frame, first in zip(case.frames, firsts)]
     require(outputs(model.run_case(case.curves, honest))
             != outputs(case.results), "ratectl: counts have no effect")
     return case

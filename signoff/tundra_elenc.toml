@@ -5,10 +5,15 @@
 include = "signoff/tundra_elenc.limits.toml"
 design  = "design.json"
 
+# The stage names the database that a run reads, 6_final by default.
+[vars]
+results = "build/flow/results/asap7/tundra_elenc/base"
+stage   = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/tundra_elenc/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/tundra_elenc/base/6_final.odb"
-gds   = "build/flow/results/asap7/tundra_elenc/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/$stage.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------
 # macros
@@ -106,3 +111,22 @@ reason = "held while the request is up; the core takes them only after the synch
 scheme = "qualified"
 from   = ["u_regs.acknowledge_read_data", "u_regs.acknowledge_error"]
 reason = "held while the acknowledge is up; the APB side takes them only after the synchronized acknowledge rises"
+
+# ----------------------------------------------------------------------
+# coverage
+# ----------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "elenc_dct_col"
+text   = ["count = dc_count > rotate_count ? dc_count : rotate_count;"]
+reason = "both counts are the nonzero signed digits of fixed constants, 5 for C4 and 4 + 3 for C2 and C6, so dc_count is never the larger whatever the input"
+
+[[coverage.exclude]]
+module = "elenc_idct_col"
+text   = ["if (rounded[k] > 18'sd32767) begin", "end else if (rounded[k] < -18'sd32768) begin"]
+reason = "levels from any residual keep the inverse column pass within 12,559 (model/bounds.py), so neither saturation arm can be reached from the ports"
+
+[[coverage.exclude]]
+module = "elenc_idct_row"
+text   = ["if (rounded[k] > 18'sd32767) begin", "end else if (rounded[k] < -18'sd32768) begin"]
+reason = "levels from any residual keep the inverse row pass within 6,683 (model/bounds.py), so neither saturation arm can be reached from the ports"
