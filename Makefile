@@ -80,6 +80,7 @@ place:        $(RESULTS)/3_place.odb
 CTS_DB       = $(RESULTS)/4_cts.odb
 GRT_DB       = $(RESULTS)/5_1_grt.odb
 ROUTE_DB     = $(RESULTS)/5_2_route.odb
+ECO_DB       = $(RESULTS)/5_3_eco.odb
 FINAL_DB     = $(RESULTS)/6_final.odb
 GDS          = $(RESULTS)/6_final.gds
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -101,7 +102,11 @@ $(GRT_DB): $(CTS_DB) flow/global_route.tcl $(STAGE_TCL)
 $(ROUTE_DB): $(GRT_DB) flow/detail_route.tcl $(STAGE_TCL)
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-$(FINAL_DB): $(ROUTE_DB) flow/finish.tcl flow/scan_trace.tcl $(STAGE_TCL)
+# hold and slew repair on the extracted routed design
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(STAGE_TCL)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
+$(FINAL_DB): $(ECO_DB) flow/finish.tcl flow/scan_trace.tcl $(STAGE_TCL)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 
 # The layout technology is a run-time copy whose LEF paths count from
@@ -115,16 +120,35 @@ $(GDS): $(FINAL_DB)
 	  -rd out_file=$@ -rd tech_file=$(KLAYOUT_LYT) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 
-.PHONY: cts global-route route finish gds rebuild
+.PHONY: cts global-route route eco finish gds rebuild
 cts:          $(CTS_DB)
 global-route: $(GRT_DB)
 route:        $(ROUTE_DB)
+eco:          $(ECO_DB)
 finish:       $(FINAL_DB)
 gds:          $(GDS)
 
 # synthesis to GDS, with the channel check on the result
 rebuild: $(GDS)
 	$(MAKE) --no-print-directory check-m7-channel
+
+# ----------------------------------------------------------------------
+# hand-off views
+# ----------------------------------------------------------------------
+# GDS, abstract with the reserved M7 channel open, Liberty models at SS
+# and FF, netlist, SPEF and the constraints of both modes.
+HANDOFF      = $(BUILD)/handoff
+HANDOFF_RUN  = HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl
+
+.PHONY: handoff
+handoff: $(GDS)
+	mkdir -p $(HANDOFF)
+	HANDOFF_VIEW=lef  $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_lef.log
+	HANDOFF_VIEW=slow $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_ss.log
+	HANDOFF_VIEW=fast $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_ff.log
+	cp $(GDS) $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp constraints/tundra_elenc_func.sdc constraints/tundra_elenc_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # ----------------------------------------------------------------------
 # reserved M7 channel
@@ -225,7 +249,7 @@ vectors:
 # ----------------------------------------------------------------------
 SIGNOFF     = signoff run signoff/tundra_elenc.toml
 
-.PHONY: bench mutants coverage
+.PHONY: bench mutants coverage function-checks
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench -j 4
 
@@ -234,6 +258,10 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only lock,design,bench,coverage --out $(BUILD)/signoff/coverage -j 4
+
+# the bench, coverage and mutants in one run, as CI takes them
+function-checks:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
 # ----------------------------------------------------------------------
 # own checks
@@ -272,7 +300,7 @@ ci:
 
 ci-function:
 	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory mutants THREADS=4
+	$(MAKE) --no-print-directory function-checks THREADS=4
 
 ci-flow: $(CHECK_DB)
 	$(MAKE) --no-print-directory -j 4 check-constraints check-floorplan signoff-early check-floorplan-selftest

@@ -75,7 +75,7 @@ S1    A frame's first tile copied the live       high      All frame registers a
                                                            waits while the previous set is not taken.
 S2    After a stall, a frame writer's delay      medium    The delay line advances per ``rec_`` beat.    Bench assertion in every run: ``base_``
       line that steps every cycle merged the               The block holds at most 128 base beats        transfers minus ``rec_`` transfers never
-      wrong base samples, and one that steps               accepted but not delivered, and              exceed 128, checked under the long stalls
+      wrong base samples, and one that steps               accepted but not delivered, and               exceed 128, checked under the long stalls
       per beat could overflow.                             ``base_ready`` enforces it.                   of run ``backpressure``.
 S3    After a core reset alone, the HDR stream   medium    A core reset must also restart frame          Bench run ``core_reset`` (drivers restarted
       stayed offset by the beats taken before              fetch, base encoder and entropy coder. The    per the required sequence, outputs checked).
@@ -85,4 +85,59 @@ S3    After a core reset alone, the HDR stream   medium    A core reset must als
 S4    An APB read caught by a core reset         medium    The core's read-data register has no reset    Bench run ``apb_core_reset``.
       returned cleared data without an                     and loads only when a read is served.
       error.
+====  =========================================  ========  ============================================  ==============================================
+
+4 First routed run and the changed layout plan
+==============================================
+
+The first full sign-off run on a routed layout (run 04) showed the faults
+T1 to T6. The floorplan, power grid and clock sections of the plan were
+changed for them and reviewed again in the same way, which gave T7 to T12.
+The fixes are in the specification's sections 7 to 9 and in the flow.
+
+====  =========================================  ========  ============================================  ==============================================
+ID    Failing case                               Severity  Fix or reason                                 Covered by
+====  =========================================  ========  ============================================  ==============================================
+T1    Static drop of 7.1% on both rails at       high      M7 straps outside the channel, M8 at 5.4 um   Sign-off ``ir`` check on each routed run;
+      ``u_src_ram``. The macros, which draw                and M9 at 10.8 um, each macro with its own    floorplan check: no macro and no M7 supply
+      7.86 mW each in the analysis, were fed               M5 and M7 straps, and no macro under the      shape in the channel.
+      only sideways on M6.                                 channel (``u_pred_ram`` moved east of it).
+T2    44 markers of M6.W.2 and 18 of             high      No M5 to M8 via stacks. Each layer pair is    Sign-off ``drc`` check on each routed run.
+      V7.M7.EN.1 on the pads of the M5 to M8               joined where straps cross, V6 cuts at 0.34
+      via stacks.                                          x 0.08 um and V7 cuts at 0.078 um.
+T3    Clock pin slew of 83.8 ps at TT on 50      medium    The clock pins of each macro get a BUFx8 of   Sign-off ``clocks`` check (slew at TT) and the
+      pins, on the leaf nets that also drove               their own, fed from the net above the         own clock check (macros against the mean).
+      SRAM clock pins of 25 fF each.                       nearest leaf buffer.
+T4    3,544 registers differ from the RTL:       medium    Register arrays are mapped to flip-flops      Sign-off ``rtl`` check; a run on the floorplan
+      synthesis widened two-word register                  right after reading, without widening, so     database passed every register.
+      arrays into one word, whose bits took                every flip-flop keeps its RTL name.
+      other names.
+T5    ``scan_out`` unknown in functional mode,   medium    Each ``scan_out`` leaves through an AND       Four-state simulation of the final netlist;
+      since a chain ends on a flip-flop                    gate with ``test_mode``.                      scan shift simulation through every chain.
+      without reset.
+T6    Hold -10.1 ps at FF on three endpoints     medium    An ECO stage on the extracted routed          Sign-off ``slack`` and ``electrical`` checks.
+      and 249 pins over the slew limit after               layout repairs slew and hold and routes the
+      routing, where no repair ran.                        changed nets again.
+T7    The locked goals of 16 cycles per tile     high      No change in the design. ``LANES = 2`` was    ``signoff/pending``; bench run ``workload``.
+      and 80 cycles of latency cannot be met               set by the cell count. The items stand in
+      at ``LANES = 2``.                                    the pending list with the figures of the
+                                                           plan at ``LANES = 2``.
+T8    Clock slew under the 222 clock gates       medium    The 50 pins over the limit were the SRAM      Sign-off ``clocks`` check (slew at TT).
+      is not planned.                                      leaves of T3. The tree builder buffers
+                                                           below every gate as below the root.
+T9    Chains stitched by location alone join     medium    No change. The SI hold time (up to 12 ps at   Hold buffer count in the run records.
+      flops of different gated branches, and               FF) with 8 ps of uncertainty exceeds the
+      hold repair added 11,413 buffers.                    clock-to-output of a flop even on one leaf,
+                                                           so nearly every link needs one buffer. Of
+                                                           10,921 hold buffers after the tree in run
+                                                           05, 8,329 are on shift paths.
+T10   The curve SRAM's pins face east at x       low       No change. The placer is not bound to the     Sign-off ``electrical`` check.
+      63.8 um, beyond the west quarter, so                 quarters, and the mapper is placed in front
+      the 256-bit word reaches the mapper                  of the pins. The slew misses are repaired by
+      over a long path.                                    the ECO stage.
+T11   The block's drop is analysed with every    medium    The integration notes state that the chip     Integration notes, section 4.
+      M9 strap ideal. Fed only at its ends, a              must join each M9 strap along its length,
+      strap would drop 24 mV alone.                        and that its drop adds to the block's.
+T12   The unit areas of the plan's quarters      low       No change. Placement is not bound to the      Placed utilization and routing overflow in the
+      range from 21% to 69% local use.                     quarters, so this shows as spill only.         run records.
 ====  =========================================  ========  ============================================  ==============================================

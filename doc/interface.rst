@@ -178,19 +178,19 @@ which a transfer completes, and holds its value between transfers.
 The register map is given in the following table. Reset values hold after a
 core reset, because every register sits in the core domain.
 
-==========  ===============  ======  ============  =====================================
-Offset      Name             Access  Reset         Fields
-==========  ===============  ======  ============  =====================================
-``0x000``   ``ID``           RO      0x454C0100    block identifier and version
-``0x004``   ``STATUS``       RO      0x00000001    see 3.3
-``0x008``   ``CURVE_SEL``    RW      0x00000000    curve of each component, see 3.4
-``0x00C``   ``QUANT``        RW      0x00000055    [7:0] ``DEAD_ZONE``
-``0x010``   ``RC_QP``        RW      0x00330000    [5:0] ``QP_INIT``, [13:8] ``QP_MIN``,
-                                                   [21:16] ``QP_MAX``, [31] ``RC_EN``
-``0x014``   ``RC_BUDGET``    RW      0x00000000    [19:0] ``ROW_BUDGET``, bits per tile row
-``0x018``   ``RC_ROW_TILES`` RW      0x00000001    [9:0] ``ROW_TILES``, tiles per tile row
-``0x800``   ``CURVE``        RW      0x00000000    piece words, see 3.5
-==========  ===============  ======  ============  =====================================
+==========  =================  ======  ============  =====================================
+Offset      Name               Access  Reset         Fields
+==========  =================  ======  ============  =====================================
+``0x000``   ``ID``             RO      0x454C0100    block identifier and version
+``0x004``   ``STATUS``         RO      0x00000001    see 3.3
+``0x008``   ``CURVE_SEL``      RW      0x00000000    curve of each component, see 3.4
+``0x00C``   ``QUANT``          RW      0x00000055    [7:0] ``DEAD_ZONE``
+``0x010``   ``RC_QP``          RW      0x00330000    [5:0] ``QP_INIT``, [13:8] ``QP_MIN``,
+                                                     [21:16] ``QP_MAX``, [31] ``RC_EN``
+``0x014``   ``RC_BUDGET``      RW      0x00000000    [19:0] ``ROW_BUDGET``, bits per tile row
+``0x018``   ``RC_ROW_TILES``   RW      0x00000001    [9:0] ``ROW_TILES``, tiles per tile row
+``0x800``   ``CURVE``          RW      0x00000000    piece words, see 3.5
+==========  =================  ======  ============  =====================================
 
 Unused bits of RW registers read as zero and ignore writes. A QP field
 written above 51 reads back as written and is used as 51.
@@ -329,4 +329,6 @@ an error.
 While ``test_mode`` is high, both internal resets are held released, so scan
 shift reaches every flip-flop. ``scan_en`` selects shift in the scan
 flip-flops and enables every clock gate. ``scan_in`` and ``scan_out`` are
-stitched after synthesis. In the RTL ``scan_out`` is tied low.
+stitched after synthesis. In the RTL ``scan_out`` is tied low. In the
+layout each ``scan_out`` is gated by ``test_mode``, so it is low whenever
+``test_mode`` is low.

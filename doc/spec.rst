@@ -379,3 +379,103 @@ reset. In test mode both internal resets are held released.
 
 Every crossing is bounded by ``set_max_delay`` of one core period, 941 ps,
 which is below the two-flop synchronizer's settling time in either domain.
+
+7 Floorplan
+===========
+
+The die is a rectangle 1.5 times as wide as tall, sized from synthesis so
+that standard cells and macros fill 47% of the core. The core keeps 2.16 um
+inside the die edge, a common multiple of the site, the row and the M4
+track. At RTL freeze the die is 196.452 x 130.950 um (25,726 um2) and the
+core 192.132 x 126.630 um.
+
+Data flows from west to east. The input buffer, curve store and mapper take
+the west quarter, the forward passes and the first transposition the next,
+quantization, rate control and the inverse column pass the centre, and the
+second transposition, inverse row pass and reconstruction the east quarter.
+Every macro stands upright against a core edge and faces its pins toward the
+logic that uses it, with a 10 um soft keep-out in front of the pins for hold
+and repair buffers. The macros are placed as in the following table.
+
+================  =====================  ===========  ========================
+Instance          Place                  Pins face    Used by
+================  =====================  ===========  ========================
+``u_src_ram``     north-west corner      east         input buffer
+``u_base_ram``    south-west corner      east         input buffer
+``u_curve_ram``   north edge, west       east         curve store, mapper
+``u_pred_ram``    south edge, east of    east         mapper, reconstruction
+                  the reserved channel
+``u_level_ram0``  north edge, east       east         zigzag, level store
+``u_level_ram1``  north-east corner      west         zigzag, level store
+``u_out_ram``     south-east corner      west         reconstruction
+================  =====================  ===========  ========================
+
+No macro stands under the reserved M7 channel, because a macro there could
+not be fed from M8. Ports lie on the edges given in the following table,
+each group between the macros of its edge.
+
+==========================================  ======  ======
+Ports                                       Edge    Layer
+==========================================  ======  ======
+``src_*``, ``base_*``                       west    M4
+``coef_*``, ``rec_*``                       east    M4
+``apb_*``, ``pclk``, ``presetn``            north   M5
+``bits_*``, ``core_clk``, ``core_rst_n``    north   M5
+``scan_*``, ``test_mode``                   south   M5
+==========================================  ======  ======
+
+Signals route on M2 to M7. A third of the M7 tracks, one full-height
+channel over the middle third of the die (x 65.456 to 130.928 um), is
+reserved for the chip's frame-memory bus. The channel is an M7 routing
+blockage, and no block shape, signal or supply, lies on M7 inside it.
+
+8 Power grid
+============
+
+The block's supply pins are its M9 straps. The chip feeds them, and the
+static drop inside the block is at most 3% on each rail. The grid is given
+in the following table.
+
+=====  ==========  ========  =========  ============================================
+Layer  Direction   Width     Pitch      Role
+=====  ==========  ========  =========  ============================================
+M1     horizontal  0.018 um  0.54 um    rails along the rows
+M2     horizontal  0.018 um  0.54 um    rails along the rows
+M5     vertical    0.120 um  5.40 um    core straps; 2.70 um over macros
+M6     horizontal  0.288 um  5.40 um    core straps; 2.70 um under the channel
+M7     vertical    0.288 um  10.80 um   core straps outside the channel; 2.70 um
+                                        over macros
+M8     horizontal  1.600 um  5.40 um    supply straps
+M9     vertical    1.600 um  10.80 um   supply straps and block pins
+=====  ==========  ========  =========  ============================================
+
+Each pitch holds one VDD and one VSS strap. Current passes from M9 to M8 and
+M7, and from M7 down to the rails through M6, M5 and the M2 to M5 via stacks.
+Inside the reserved channel M7 carries nothing, so the cells there are fed
+sideways on M6, whose straps are doubled there. Each macro has its own M5 and
+M7 straps over its M4 supply pins, which M8 feeds from above. The V6 cuts
+stand at 0.34 x 0.08 um and the V7 cuts at 0.078 um, so that the cut spacing
+rules of the deck hold.
+
+For sign-off the 128 x 64 macros draw 2 mW and the 64 x 256 macro 4 mW, in
+addition to the power that their Liberty views give at the workload's
+activity.
+
+9 Clock tree and scan
+=====================
+
+The ``core_clk`` tree is built on M5 and M6 from the north edge with BUFx4,
+BUFx8 and BUFx12f buffers, below the 222 clock gates of the RTL too. The SRAM
+clock pins load 25 fF each. They leave the tree while it is built, and each
+macro then gets a BUFx8 of its own beside its pins, driven from the net above
+the nearest leaf buffer, so the macro is clocked one buffer level after that
+net, as the flops of the leaf are. The ``pclk`` tree serves the APB front
+end.
+
+The design has sixteen scan chains of 586 or 587 flip-flops, stitched by
+location, with their ports on the south edge. Each chain runs north and back
+south in its own strip of the core. The chain that passes the ``pclk`` flops
+enters and leaves them through a lockup latch. Synchronizer flops stay out
+of the chains. Each ``scan_out`` leaves through an AND gate with
+``test_mode``, so it is low outside test mode, where the last flop of a chain
+has no reset.

@@ -60,17 +60,29 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 detailed_placement
 
-# Each SRAM clock pin joins the leaf net from its own source whose
-# buffer lies nearest the pin.
+# An SRAM clock pin loads 25 fF, as much as fifty flops. The pins of one
+# macro and one source therefore get a BUFx8 of their own beside them,
+# driven from the net above the leaf buffer that lies nearest, so that
+# they are reached one buffer after that net, as the leaf's flops are.
+set groups {}
 foreach item $sram_clocks {
   lassign $item iterm source
+  dict lappend groups [list [[$iterm getInst] getName] $source] $iterm
+}
+
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_buffers 0
+dict for {key iterms} $groups {
+  lassign $key macro_name source
   if {[$block findBTerm $source] ne "NULL"} {
     set top [[$block findBTerm $source] getNet]
   } else {
     set top [[[$block findInst $source] findITerm GCLK] getNet]
   }
-  set pin_x [[$iterm getBBox] xMin]
-  set pin_y [[$iterm getBBox] yMin]
+  set pin_x [[[lindex $iterms 0] getBBox] xMin]
+  set pin_y [[[lindex $iterms 0] getBBox] yMin]
+
+  # the leaf net, one that clocks flops, whose driver lies nearest
   set best      $top
   set best_dist -1
   set pending   [list $top]
@@ -105,10 +117,38 @@ foreach item $sram_clocks {
       }
     }
   }
-  $iterm connect $best
-  puts [format "SRAM clock %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_dist / double($dbu)}]]
+
+  # the net that drives the leaf buffer, or the leaf itself at the source
+  set feed $best
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_buffers]
+  set net    [odb::dbNet_create $block sram_clock_$sram_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+
+  # beside the pins, outside the macro on their side
+  set macro [$block findInst $macro_name]
+  if {abs($pin_x - [[$macro getBBox] xMin]) < abs($pin_x - [[$macro getBBox] xMax])} {
+    set x [expr {[[$macro getBBox] xMin] - 2 * $dbu - [[$buffer getMaster] getWidth]}]
+  } else {
+    set x [expr {[[$macro getBBox] xMax] + 2 * $dbu}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM clock %s: %d pins on %s, fed from %s" $macro_name [llength $iterms] \
+    [$net getName] [$feed getName]]
+  incr sram_buffers
 }
+detailed_placement
 
 # ----------------------------------------------------------------------
 # repair

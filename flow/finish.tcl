@@ -6,7 +6,7 @@ set corners {slow fast}
 source flow/setup.tcl
 source flow/scan_trace.tcl
 
-read_db $results/5_2_route.odb
+read_db $results/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 

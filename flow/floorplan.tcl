@@ -78,6 +78,17 @@ puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, 
   $die_w $die_h [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $cell_area $macro_area]
 
 # ----------------------------------------------------------------------
+# reserved M7 channel
+# ----------------------------------------------------------------------
+# A third of the M7 tracks, as one full-height channel over the middle
+# third of the die, carries the chip's frame-memory bus.
+set m7_pitch   0.064
+set m7_offset  0.016
+set channel_x0 [expr {$m7_offset + round(($die_w / 3 - $m7_offset) / $m7_pitch) * $m7_pitch - $m7_pitch / 2}]
+set channel_x1 [expr {$m7_offset + round((2 * $die_w / 3 - $m7_offset) / $m7_pitch) * $m7_pitch - $m7_pitch / 2}]
+puts [format "M7 channel: x %.3f to %.3f um" $channel_x0 $channel_x1]
+
+# ----------------------------------------------------------------------
 # macros
 # ----------------------------------------------------------------------
 set src_ram    [find_macro fakeregfile_128x64 {*u_src_ram[./]*}]
@@ -102,7 +113,6 @@ set grid_x $site_width
 set grid_y 2.16
 
 # Every macro stands upright. The LEF pins face west, so MY faces east.
-set centre_x [expr {($core_x0 + $core_x1) / 2}]
 set north_regfile_y [on_grid [expr {$core_y1 - $regfile_h}] $core_y0 $grid_y]
 set north_sram_y    [on_grid [expr {$core_y1 - $sram_h}]    $core_y0 $grid_y]
 set east_regfile_x  [on_grid [expr {$core_x1 - $regfile_w}] $core_x0 $grid_x]
@@ -120,8 +130,10 @@ set curve_x [on_grid [expr {$core_x0 + $regfile_w + 2 * $keepout}] $core_x0 $gri
 place_macro -macro_name [$curve_ram getName] -orientation MY \
   -location [list $curve_x $north_sram_y]
 
-# prediction store at the south edge centre, pins toward the reconstruction
-set pred_x [on_grid [expr {$centre_x - $regfile_w / 2}] $core_x0 $grid_x]
+# Prediction store on the south edge just east of the reserved channel,
+# pins east toward the reconstruction. No macro stands under the
+# channel, where its grid could not reach M8.
+set pred_x [on_grid [expr {$channel_x1 + 3.0}] $core_x0 $grid_x]
 place_macro -macro_name [$pred_ram getName] -orientation MY \
   -location [list $pred_x $core_y0]
 
@@ -175,16 +187,8 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 2 -halo_width_y 2
 
 # ----------------------------------------------------------------------
-# reserved M7 channel and power grid
+# power grid and reserved M7 channel
 # ----------------------------------------------------------------------
-# A third of the M7 tracks, as one full-height channel over the middle
-# third of the die, carries the chip's frame-memory bus.
-set m7_pitch   0.064
-set m7_offset  0.016
-set channel_x0 [expr {$m7_offset + round(($die_w / 3 - $m7_offset) / $m7_pitch) * $m7_pitch - $m7_pitch / 2}]
-set channel_x1 [expr {$m7_offset + round((2 * $die_w / 3 - $m7_offset) / $m7_pitch) * $m7_pitch - $m7_pitch / 2}]
-puts [format "M7 channel: x %.3f to %.3f um" $channel_x0 $channel_x1]
-
 source flow/pdn.tcl
 odb::dbObstruction_create $block [$tech findLayer M7] \
   [expr {round($channel_x0 * $dbu)}] 0 [expr {round($channel_x1 * $dbu)}] [expr {round($die_h * $dbu)}]

@@ -19,38 +19,43 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # core straps
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.80 -offset 1.200
 
 # supply straps
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 5.40 -offset 1.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 10.80 -offset 2.000
 
+# The deck wants 45 nm between V6 cuts and pdngen's own arrays leave 34,
+# and M8 to M9 needs the wider pitch for the stream's vias.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-# M7 has no straps, so M8 drops to M5 through stacks that pass M6 and
-# land a pad on M7. A cut pitch of 78 nm keeps V6 to its spacing rule.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 
 # ----------------------------------------------------------------------
 # macro grid
 # ----------------------------------------------------------------------
+# Each SRAM draws several milliwatts through its M4 pins, so it gets M5
+# and M7 straps of its own at half the core pitch, fed from M8 above.
 define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeram7_64x256} \
   -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 1.0
+add_pdn_stripe -grid macros -layer M7 -width 0.288 -spacing 0.096 -pitch 2.70 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 
 # ----------------------------------------------------------------------
 # reserved channel
 # ----------------------------------------------------------------------
-# pdngen drops every M5 strap under an M7 blockage, so the grid is built
-# before the blockage. The stacks to M8 that land in the channel are
-# then taken out, each with its M6 and M7 pads and cuts, and cells
-# under the channel are fed sideways on M6 instead.
+# The grid is built before the channel's M7 blockage. Its M7 straps and
+# every via to M7 inside the channel are then taken out, and cells
+# under the channel are fed sideways on M6.
 proc via_layers {box} {
   set via [$box getTechVia]
   if {$via eq "NULL"} {
@@ -63,41 +68,21 @@ set x0_dbu  [expr {round($channel_x0 * $dbu)}]
 set x1_dbu  [expr {round($channel_x1 * $dbu)}]
 set removed 0
 foreach net {VDD VSS} {
-  set boxes {}
   foreach swire [[$block findNet $net] getSWires] {
-    lappend boxes {*}[$swire getWires]
-  }
-  set stacks {}
-  foreach box $boxes {
-    if {[$box isVia] && "M7" in [via_layers $box] && [$box xMax] > $x0_dbu && [$box xMin] < $x1_dbu} {
-      lappend stacks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  foreach box $boxes {
-    if {[$box isVia]} {
-      set layers [via_layers $box]
-    } else {
-      set layers [[$box getTechLayer] getName]
-    }
-    if {"M6" ni $layers && "M7" ni $layers} {
-      continue
-    }
-    if {![$box isVia] && max([$box getDX], [$box getDY]) > 5 * $dbu} {
-      continue
-    }
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach stack $stacks {
-      lassign $stack sx0 sy0 sx1 sy1
-      if {$x >= $sx0 && $x <= $sx1 && $y >= $sy0 && $y <= $sy1} {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set layers [via_layers $box]
+      } else {
+        set layers [[$box getTechLayer] getName]
+      }
+      if {"M7" in $layers && [$box xMax] > $x0_dbu && [$box xMin] < $x1_dbu} {
         odb::dbSBox_destroy $box
         incr removed
-        break
       }
     }
   }
 }
-puts "reserved channel: $removed shapes of stacks to M8 removed"
+puts "reserved channel: $removed M7 shapes and vias removed"
 
 # Under the channel a second M6 pair sits halfway between the grid's
 # pairs, joined to every M5 strap that it crosses by the grid's own via.

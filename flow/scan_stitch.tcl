@@ -127,6 +127,8 @@ for {set strip 0} {$strip < $chains} {incr strip} {
 # ----------------------------------------------------------------------
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set latch_master  [$db findMaster DLLx1_ASAP7_75t_L]
+set gate_master   [$db findMaster AND2x2_ASAP7_75t_L]
+set test_mode_net [[$block findBTerm test_mode] getNet]
 
 # The RTL ties every scan_out to one constant, which is taken off.
 set tied_net [[$block findBTerm "scan_out\[0\]"] getNet]
@@ -192,13 +194,15 @@ foreach chain [lsort -integer [dict keys $members]] {
     set last_clock  [[$flop findITerm CLK] getNet]
   }
 
-  # output buffer beside the pin
+  # Output gate beside the pin. The last flop of a chain has no reset,
+  # so scan_out is held low outside test mode and never shows unknown.
   set port_net [odb::dbNet_create $block $scan_out]
   [$block findBTerm $scan_out] connect $port_net
-  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  place_between $buffer [pin_location $scan_out] [pin_location $scan_out]
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $port_net
+  place_between $gate [pin_location $scan_out] [pin_location $scan_out]
 }
 puts "scan chains: [dict size $members] stitched, $latches lockup latches"
 

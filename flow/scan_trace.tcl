@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------
 
 # From each scan_in port the shift path is followed through buffers,
-# inverters and lockup latches to the next scan input, until it reaches
-# a scan_out port. Repair buffers may split a flop's output net, so every
+# inverters, lockup latches and the scan_out gate to the next scan
+# input, until it reaches a scan_out port. Repair buffers may split a flop's output net, so every
 # buffer and inverter below a net is searched and exactly one scan input
 # must be found. Each line gives the parity of the inversions ahead of
 # the element, so that a bit shifted in at scan_in is held there as its
@@ -31,6 +31,8 @@ proc scan_next {net parity} {
         lappend found [list flop $inst $parity]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found [list latch $inst $parity]
+      } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+        lappend pending [list [[$inst findITerm Y] getNet] $parity]
       } elseif {[regexp {^(BUF|HB|INV)} $master -> kind]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {

@@ -64,13 +64,13 @@ with 8,087 um2 of cells and 3,241 um2 of macros. The placed design has
 The figures before and after detailed placement are given in the following
 table.
 
-=========================  ===============  ===============
-Figure                     Global placement Detailed placement
-=========================  ===============  ===============
-setup WNS at SS, ps        -13.2            +2.8
-setup TNS at SS, ps        -174.4           0.0
-hold WNS, ideal clocks     not reported     +8.0
-=========================  ===============  ===============
+=========================  ================  ==================
+Figure                     Global placement  Detailed placement
+=========================  ================  ==================
+setup WNS at SS, ps        -13.2             +2.8
+setup TNS at SS, ps        -174.4            0.0
+hold WNS, ideal clocks     not reported      +8.0
+=========================  ================  ==================
 
 The worst path after detailed placement runs in the rate control, from the
 count pointer to a bit-count history entry:

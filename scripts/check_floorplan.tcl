@@ -44,7 +44,7 @@ set macro_targets {
   u_src_ram     fakeregfile_128x64  {west north}  east   0.00 0.25
   u_base_ram    fakeregfile_128x64  {west south}  east   0.00 0.25
   u_curve_ram   fakeram7_64x256     {north}       east   0.00 0.30
-  u_pred_ram    fakeregfile_128x64  {south}       any    0.40 0.60
+  u_pred_ram    fakeregfile_128x64  {south}       east   0.67 0.75
   u_level_ram0  fakeregfile_128x64  {north}       east   0.75 1.00
   u_level_ram1  fakeregfile_128x64  {north east}  west   0.75 1.00
   u_out_ram     fakeregfile_128x64  {south east}  west   0.75 1.00
@@ -259,6 +259,14 @@ if {[llength $channel] != 4} {
     [format "M7 blockage over the middle third, x %.3f to %.3f um, full height" $cx0 $cx1]
 }
 
+# A macro under the channel could not reach M8 through its own grid.
+if {[llength $channel] == 4} {
+  foreach inst $macros {
+    set box [$inst getBBox]
+    check [expr {[um [$box xMax]] <= $cx0 || [um [$box xMin]] >= $cx1}] "[$inst getName] clear of the channel"
+  }
+}
+
 set setup [open flow/setup.tcl]
 set settings [read $setup]
 close $setup
@@ -272,7 +280,7 @@ foreach net_name {VDD VSS} {
     continue
   }
   set layers {}
-  set m7_straps 0
+  set m7_in_channel 0
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
@@ -280,15 +288,16 @@ foreach net_name {VDD VSS} {
       }
       set layer [[$box getTechLayer] getName]
       dict incr layers $layer
-      if {$layer eq "M7" && max([$box getDX], [$box getDY]) > 5 * $dbu} {
-        incr m7_straps
+      if {$layer eq "M7" && [llength $channel] == 4 &&
+          [um [$box xMax]] > $cx0 && [um [$box xMin]] < $cx1} {
+        incr m7_in_channel
       }
     }
   }
   foreach layer $supply_layers {
     check [dict exists $layers $layer] "$net_name has straps on $layer"
   }
-  check [expr {$m7_straps == 0}] "$net_name has no straps on M7"
+  check [expr {[llength $channel] == 4 && $m7_in_channel == 0}] "$net_name has no M7 shape in the channel ($m7_in_channel)"
   set pin_layers {}
   foreach bterm [$net getBTerms] {
     foreach pin [$bterm getBPins] {
