@@ -162,6 +162,7 @@ read_sdc $func_sdc
 # which the crossing bound ignores at the capture end, and they would
 # read 300 ps short although they belong only to the 10 ns shift mode.
 estimate_parasitics -placement
+set_max_fanout 32 [current_design]
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 10
 

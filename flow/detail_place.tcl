@@ -18,7 +18,11 @@ set_dont_use $dont_use
 # ----------------------------------------------------------------------
 # repair
 # ----------------------------------------------------------------------
+# The select lines of the transposition and zigzag arrays reach over a
+# hundred loads. Split at 32, their routed slew stays within the limit,
+# which placement estimates alone missed by 40%.
 estimate_parasitics -placement
+set_max_fanout 32 [current_design]
 repair_design
 detailed_placement
 

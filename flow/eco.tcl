@@ -48,12 +48,28 @@ foreach inst [$block getInsts] {
 # Slew is repaired with a margin for the extraction's spread, and hold
 # as in the earlier stages: the scan enable free, its own paths left out.
 global_route -start_incremental
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin 4
 set_case_analysis 0 [get_ports scan_en]
+
+# Only new and resized cells move: the others are locked meanwhile, so
+# that few routed nets are disturbed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 set changed {}

@@ -40,8 +40,11 @@ utl::teeFileEnd
 # Setup is repaired with the scan enable at 0, as sign-off times it, and
 # hold with the enable free, so that shift paths get it too. The
 # enable's own paths are constant in either mode and left out.
+# Routed slew came out up to 30% above the global routing estimate in
+# run 05, so slew and capacitance keep a margin here.
 global_route -start_incremental
-repair_design
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]

@@ -194,15 +194,22 @@ foreach chain [lsort -integer [dict keys $members]] {
     set last_clock  [[$flop findITerm CLK] getNet]
   }
 
-  # Output gate beside the pin. The last flop of a chain has no reset,
-  # so scan_out is held low outside test mode and never shows unknown.
-  set port_net [odb::dbNet_create $block $scan_out]
-  [$block findBTerm $scan_out] connect $port_net
+  # Output gate and buffer beside the pin. The last flop of a chain has
+  # no reset, so scan_out is held low outside test mode and never shows
+  # unknown.
+  set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
   set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $test_mode_net
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gated_net
   place_between $gate [pin_location $scan_out] [pin_location $scan_out]
+
+  set port_net [odb::dbNet_create $block $scan_out]
+  [$block findBTerm $scan_out] connect $port_net
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $port_net
+  place_between $buffer [pin_location $scan_out] [pin_location $scan_out]
 }
 puts "scan chains: [dict size $members] stitched, $latches lockup latches"
 
