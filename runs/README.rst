@@ -20,8 +20,12 @@ Run   Subject                    Stage       WNS       TNS     Hold    Overflow 
       mutant analysis
 04    first pass to GDS          routed,     +4.9      0       -10.1   0         0      see 04
                                  extracted                     at FF
+05    new grid, SRAM clocks      routed,     -25.4     -67.1   +2.2    0         0      9,988
+                                 extracted                     at FF
 ====  =========================  ==========  ========  ======  ======  ========  =====  =========
 
 Run 01's area is the synthesized area with the macros. Run 02's area is
 from the placement report and leaves the macros out. Run 04's DRC column
-is the router's own count; the sign-off DRC deck was not reached.
+is the router's own count; the sign-off DRC deck was not reached. Run 05's
+DRC column is the sign-off deck's count of judged markers, and its area
+the sign-off run's cell area without the macros.
