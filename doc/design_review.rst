@@ -115,9 +115,12 @@ T4    3,544 registers differ from the RTL:       medium    Register arrays are m
 T5    ``scan_out`` unknown in functional mode,   medium    Each ``scan_out`` leaves through an AND       Four-state simulation of the final netlist;
       since a chain ends on a flip-flop                    gate with ``test_mode``.                      scan shift simulation through every chain.
       without reset.
-T6    Hold -10.1 ps at FF on three endpoints     medium    An ECO stage on the extracted routed          Sign-off ``slack`` and ``electrical`` checks.
-      and 249 pins over the slew limit after               layout repairs slew and hold and routes the
-      routing, where no repair ran.                        changed nets again.
+T6    Hold -10.1 ps at FF on three endpoints     medium    Repairs before routing keep margins: nets     Sign-off ``slack`` and ``electrical`` checks.
+      and 249 pins over the slew limit after               over 32 loads are split from detailed
+      routing, where no repair ran.                        placement on, slew keeps 25% at global
+                                                           routing and hold 10 ps. Repair after
+                                                           routing failed in incremental routing
+                                                           (run 05) and stays open.
 T7    The locked goals of 16 cycles per tile     high      No change in the design. ``LANES = 2`` was    ``signoff/pending``; bench run ``workload``.
       and 80 cycles of latency cannot be met               set by the cell count. The items stand in
       at ``LANES = 2``.                                    the pending list with the figures of the
@@ -133,8 +136,8 @@ T9    Chains stitched by location alone join     medium    No change. The SI hol
                                                            05, 8,329 are on shift paths.
 T10   The curve SRAM's pins face east at x       low       No change. The placer is not bound to the     Sign-off ``electrical`` check.
       63.8 um, beyond the west quarter, so                 quarters, and the mapper is placed in front
-      the 256-bit word reaches the mapper                  of the pins. The slew misses are repaired by
-      over a long path.                                    the ECO stage.
+      the 256-bit word reaches the mapper                  of the pins. In run 05 no slew miss lay on
+      over a long path.                                    the curve word.
 T11   The block's drop is analysed with every    medium    The integration notes state that the chip     Integration notes, section 4.
       M9 strap ideal. Fed only at its ends, a              must join each M9 strap along its length,
       strap would drop 24 mV alone.                        and that its drop adds to the block's.
