@@ -102,8 +102,9 @@ $(GRT_DB): $(CTS_DB) flow/global_route.tcl $(STAGE_TCL)
 $(ROUTE_DB): $(GRT_DB) flow/detail_route.tcl $(STAGE_TCL)
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-# hold and slew repair on the extracted routed design
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(STAGE_TCL)
+# threshold swaps on the extracted routed design
+$(ECO_DB): $(ROUTE_DB) flow/extract.tcl flow/eco.tcl $(STAGE_TCL)
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 $(FINAL_DB): $(ECO_DB) flow/finish.tcl flow/scan_trace.tcl $(STAGE_TCL)
