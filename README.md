@@ -11,80 +11,87 @@ cycle, set from the first synthesis, so a tile takes 32 cycles.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design of run 02: macros in grey with their keep-out
-channels, cells coloured by unit, and the reserved M7 channel hatched in
-red over the middle third of the die.
+The picture shows the placed design of run 06: macros in grey with their
+keep-out channels, cells coloured by unit, and the reserved M7 channel
+hatched in red over the middle third of the die.
 
 ## Targets and results
 
-The function figures come from commit 3ddbce1 (`make bench`, `make
-mutants`), the placement figures from run 02 on commit 5142adf, and the
-routed figures from run 04, also on commit 5142adf, one RTL step behind
-the repository. "Not run" means that no run of this repository has
-measured the figure yet.
+The RTL is frozen at commit a5dfe53. The function figures (bench, coverage,
+mutants) come from the full sign-off run of run 06, and so do the layout
+figures: the routed layout of the clean-checkout `make signoff` of commit
+6151c76 after the ECO stage of commit c8df2c6 (runs/06). Run 05 is the
+layout before the fanout split and the ECO.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass | `make bench` |
+| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the two netlists | 06 |
 | Throughput, sustained, all levels nonzero | 32 cycles per tile at LANES = 2 (16 at 4) | 32 | bench run `workload` |
 | Latency, first input to first reconstructed sample | 160 cycles at LANES = 2 (80 at 4) | 105 | bench run `workload` |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 | runs/04 sign-off run |
-| Cell count (estimate) | about 49,000 | 59,903 synthesized | runs/02 |
-| Outline | 1.5 : 1 at 47% | 195.642 x 130.410 um at 47.0% | runs/02 |
-| Setup at SS, placed, ideal clocks | WNS >= -47 ps | +2.8 ps, TNS 0 | runs/02 |
-| Setup at SS, routed, extracted | >= 0 | +4.9 ps | runs/04 |
-| Hold at FF, routed, extracted | >= 0 | -10.1 ps, 3 endpoints | runs/04 |
-| Slew | 0.32 ns at SS | 249 pins over, worst 0.364 ns | runs/04 |
-| SLVT share | at most 32% | 13.4% (placed) | runs/02 |
-| Routing | no overflow, no violation | 0 overflow, 0 violations | runs/04 |
-| No block routing on the reserved M7 tracks | none | none of 693 M7 shapes | runs/04, `make check-m7-channel` |
-| LVS (metal traced to every pin) | pass | pass | runs/04 |
-| Static IR drop | at most 3% per rail | 7.1% VDD, 7.2% VSS | runs/04 |
-| DRC | no class of error beyond a stock block's | 62 markers in two rules on the power grid | runs/04 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed, 8 failed | runs/04 |
+| Coverage, all runs | 90% of lines and branches | 100% and 100%, 3 exclusions with reasons | 06 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | 06 |
+| Cell count (estimate) | about 49,000 | 60,763 synthesized, 72,744 placed with scan and hold buffers | 06 |
+| Outline, fixed at RTL freeze | 1.5 : 1 at 47% | 196.452 x 130.950 um (25,726 um2) at 47.0% | 05, 06 |
+| Setup at SS, routed, extracted | >= 0 | +2.8 ps, TNS 0 | 06 |
+| Hold at FF, routed, extracted | >= 0 | +3.2 ps | 06 |
+| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.256 ns at SS | 06 |
+| Clock pin slew at TT | 60 ps | 31.7 ps, none over | 06 |
+| Port registers' clock skew | 47 ps | 8.7 ps | 06 |
+| SLVT share | at most 32% | 11.9% | 06, `make vt-share` |
+| Routing | no overflow, no violation | 0 overflow, 0 violations, no open or short | 06 |
+| No block routing on the reserved M7 tracks | none | none of 1,926 M7 shapes | 06, `make check-m7-channel` |
+| LVS (metal traced to every pin) | pass | pass | 06 |
+| Static IR drop | at most 3% per rail | 1.24% VDD, 0.96% VSS | 06 |
+| DRC | no class of error beyond a stock block's | 0 judged markers | 06 |
+| Power, workload at TT | reported | 76.0 mW (54.1 mW in the SRAMs) | 06 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passes, only the two locked goals are open | 06 |
 
 ## Status
 
 Closed:
 
-- Specification, interface specification and review table (`doc/`).
+- Specification with floorplan, power grid and clock sections, interface
+  specification, integration notes and review table (`doc/`).
 - Bit-exact reference model and test vectors (`model/`, `tests/cases/`).
 - RTL of every unit at `LANES = 2`, with the `LANES = 4` form kept in each
-  unit (`rtl/`), and the self-checking testbench (`tb/`).
-- Constraints by mode (`constraints/`), synthesis, floorplan, power grid,
-  scan flip-flop swap and placement (`flow/`), with the floorplan and
-  constraint checks that CI runs (`scripts/`).
-- Scan stitching, clock tree, routing, fill and GDS as scripted stages,
-  and `make signoff`, which rebuilds to GDS and runs the sign-off command
-  and the own checks (scan shift, four-state simulation, SLVT share,
-  clocks, M7 channel).
+  unit (`rtl/`). RTL freeze is declared at commit a5dfe53: from here on an
+  RTL change needs a reason from a report, a review finding or a failing
+  test, written in its commit. The outline is fixed in `flow/floorplan.tcl`.
+- The self-checking testbench (`tb/`), with 100% line and branch coverage.
+- Constraints by mode (`constraints/`) and the flow from synthesis to GDS
+  (`flow/`): floorplan, power grid, scan swap and stitching, placement, clock
+  tree with a buffer for each SRAM's clock pins, global and detailed
+  routing, an ECO stage of threshold swaps on the extracted layout, fill and
+  GDS. `make handoff` writes the abstract with M7 open over the reserved
+  channel, Liberty models at SS and FF, netlist, SPEF and SDC.
+- `make signoff` from a clean checkout: 1 h 57 min 40 s on 8 threads,
+  11.8 GB largest resident set (runs/06). The own checks (scan shift,
+  four-state, SLVT share, clocks and utilization, M7 channel) pass, and
+  each fails on a bad input (`make own-checks-selftest`,
+  `make check-m7-selftest`).
 
 Open:
 
 - The locked goals `bench_cycles_per_tile` (16) and `bench_latency_cycles`
   (80) state the `LANES = 4` figures. At `LANES = 2`, chosen by the first
   synthesis (runs/01), the plan's goals are 32 and 160. Both stand in
-  `signoff/pending`.
-- The routed layout (runs/04) predates the last RTL change. Its sign-off
-  run fails slack (hold -10.1 ps at FF), electrical (249 pins over the slew
-  limit), clocks (clock pin slew at TT), IR drop (7.1%), DRC (62 markers on
-  the power grid), rtl, coverage and record. The scan chains mix gated and free
-  clock branches, which cost 11,413 hold buffers.
-- The four-state simulation of the stitched netlist shows `scan_out`
-  unknown in functional mode, because each chain ends on a flip-flop
-  without reset. The clock check finds the level SRAM clock pins 56.4 ps
-  from the mean after the clock tree, against 47 ps.
-- Coverage does not build: Verilator's coverage build fails on a `fork` in
-  the bench. RTL freeze is not declared.
-- Mutant survivors: three are masked by their surroundings (a QP input held
-  for the whole tile, a queue entry rewritten at the next commitment, a
-  flag cleared one beat later with no reader between), and one shows only
-  when a clock gate's test pin rises. The fifth, a stuck bit in the
-  product of the cost with the upper bits of `ROW_TILES`, survives the
-  long rows now in the random case and needs a directed rate-control case.
-  The `apb_prdata` check caught the sixth.
-
-The design is not signed off.
+  `signoff/pending`, so the block cannot reach SIGNOFF PASS until the
+  locked limits are restated or `LANES` changes.
+- Repair after routing that adds cells: both attempts at routing repaired
+  nets incrementally failed (runs/05), so design rules and hold keep margins
+  before routing and the ECO stage only swaps thresholds.
+- The final layout of run 06 was finished by the ECO, finish and GDS
+  commands on the routed database of the clean-checkout run, not by one
+  `make signoff` of the current commit. `make handoff`'s commands were run
+  on it; the target itself was not run from a clean checkout.
+- Hold repair adds about 10,900 buffers, 8,300 of them on scan inputs,
+  whose hold time at FF exceeds a flop's clock-to-output.
+- Four mutant survivors remain: a pointer test in the input buffer, a clock
+  gate's test enable (seen only in scan mode), a commitment flag in the
+  rate control's frame queue and a tile-start condition in the quantizer.
+  Better tests for them are not written yet.
+- The SRAM views are typical-only ASAP7 models, so paths through them and
+  the IR drop are estimates.
 
 ## Tools
 
@@ -102,9 +109,10 @@ The test command, which CI runs, is:
 make ci
 ```
 
-It runs the model's tests and the vector check, the bench and the mutant
-analysis through `signoff`, and the flow through global placement with the
-constraint, floorplan and `signoff --early` checks. Other targets:
+It runs the model's tests and the vector check, the bench, coverage and the
+mutant analysis through `signoff`, and the flow through global placement
+with the constraint, floorplan and `signoff --early` checks, in about 18
+minutes. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -113,8 +121,11 @@ constraint, floorplan and `signoff --early` checks. Other targets:
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | the same with the mutant analysis |
 | `make vectors` | regenerates `tests/cases` from `model/gen_cases.py` |
-| `make rebuild` | synthesis to GDS on 8 threads, about 72 minutes |
-| `make signoff` | `rebuild`, the full sign-off run and the own checks, with time and peak memory (needs `/usr/bin/time`) |
+| `make coverage` | the bench with coverage |
+| `make rebuild` | synthesis to GDS on 8 threads, about 85 minutes |
+| `make signoff` | `rebuild`, the full sign-off run and the own checks, with time and peak memory (needs `/usr/bin/time`); about 2 hours |
+| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF and SDC in `build/handoff` |
+| `make own-checks`, `make own-checks-selftest` | the own checks on the final layout, and their tests on bad inputs |
 | `make layout-picture` | `doc/layout.png` from the placed database |
 
 `build/` holds every generated file and may be a link to a cache folder.
@@ -123,7 +134,7 @@ constraint, floorplan and `signoff --early` checks. Other targets:
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface specification, design review |
+| `doc/` | specification, interface specification, integration notes, design review |
 | `rtl/` | RTL, one module per file; `rtl/sim/` holds the SRAM simulation models |
 | `tb/` | testbench |
 | `model/` | reference model and vector generator |
