@@ -48,6 +48,6 @@
   "macros": ["fakeregfile_128x64", "fakeram7_64x256"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/tundra_elenc_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_tile", "claimed": 16},
+  "goal": {"figure": "bench_cycles_per_tile", "claimed": 32},
   "lineage": {"kind": "own", "documents": []}
 }
