@@ -39,9 +39,53 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               NUM_CORES=$(THREADS) \
               DONT_USE_CELLS="$(DONT_USE)"
 
-# The flow's own make knows the sources, so it is asked every time and
-# leaves the netlist untouched when nothing changed.
-$(NETLIST): FORCE | $(FLOW_BUILD)
+# ----------------------------------------------------------------------
+# content stamps
+# ----------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes, not their
+# dates: a checkout or a pull rewrites dates alone. Each stage depends
+# on a stamp that holds the checksums of its scripts and constraints,
+# and the stamp is rewritten only when they differ, so make sees a new
+# date on it only then. The netlist gets a stamp of its own content, so
+# that synthesis run again to the same netlist redoes nothing below it.
+STAMPS      = $(FLOW_BUILD)/stamps
+STAGE_TCL   = flow/setup.tcl constraints/tundra_elenc_func.sdc
+
+SYNTH_INPUTS      = flow/config.mk flow/synth_canonicalize.tcl design.json \
+                    constraints/tundra_elenc_func.sdc \
+                    $(shell jq -r '.files[]' design.json) \
+                    $(foreach d,$(shell jq -r '.inc[]' design.json),$(wildcard $(d)/*))
+FLOORPLAN_INPUTS  = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(STAGE_TCL)
+GPL_INPUTS        = flow/global_place.tcl flow/pins.tcl flow/scan_enable_tree.tcl $(STAGE_TCL)
+STITCH_INPUTS     = flow/scan_stitch.tcl flow/scan_trace.tcl $(STAGE_TCL)
+DPL_INPUTS        = flow/detail_place.tcl $(STAGE_TCL)
+CTS_INPUTS        = flow/cts.tcl flow/scan_reorder.tcl flow/clock_balance.tcl $(STAGE_TCL)
+CTS_REPAIR_INPUTS = flow/cts_repair.tcl $(STAGE_TCL)
+GRT_INPUTS        = flow/global_route.tcl $(STAGE_TCL)
+DRT_INPUTS        = flow/detail_route.tcl $(STAGE_TCL)
+ECO_INPUTS        = flow/extract.tcl flow/eco.tcl $(STAGE_TCL)
+FINISH_INPUTS     = flow/finish.tcl flow/scan_trace.tcl $(STAGE_TCL)
+GDS_INPUTS        = $(GDS_LEFS) $(GDS_CELLS)
+
+# settings that live in this file count too
+SYNTH_SETTINGS    = $(DONT_USE)
+GDS_SETTINGS      = $(GDS_LEFS) $(GDS_CELLS)
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $($(*)_INPUTS) /dev/null; echo '$($(*)_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp $*: inputs changed"; fi
+
+# the netlist's own content, for the stages below synthesis
+$(STAMPS)/NETLIST.sum: $(NETLIST)
+	@mkdir -p $(@D)
+	@sha256sum $(NETLIST) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# Synthesis runs when its sources change; the flow's own make, which
+# goes by dates, is then told to start afresh.
+$(NETLIST): $(STAMPS)/SYNTH.sum | $(FLOW_BUILD)
+	$(ORFS) clean_synth > /dev/null
 	$(ORFS) synth 2>&1 | tee $(LOGS)/1_synth.log
 	tclsh scripts/synth_units.tcl $(SYNTH_STAT) > $(REPORTS)/synth_units.txt
 
@@ -53,19 +97,18 @@ synth: $(NETLIST)
 # floorplan and placement
 # ----------------------------------------------------------------------
 OPENROAD    = openroad -exit -no_init -threads $(THREADS)
-STAGE_TCL   = flow/setup.tcl constraints/tundra_elenc_func.sdc
 
-$(RESULTS)/2_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(STAGE_TCL) | $(FLOW_BUILD)
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/NETLIST.sum $(STAMPS)/FLOORPLAN.sum | $(FLOW_BUILD)
 	NETLIST=$(NETLIST) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
-$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/pins.tcl flow/scan_enable_tree.tcl $(STAGE_TCL)
+$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/GPL.sum
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
 
 # Scan chains are stitched by location between global and detailed placement.
-$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_trace.tcl $(STAGE_TCL)
+$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_global_place.odb $(STAMPS)/STITCH.sum
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/3_2_scan_stitch.log
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_2_scan_stitch.odb flow/detail_place.tcl $(STAGE_TCL)
+$(RESULTS)/3_place.odb: $(RESULTS)/3_2_scan_stitch.odb $(STAMPS)/DPL.sum
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
 .PHONY: floorplan global-place scan place
@@ -77,6 +120,7 @@ place:        $(RESULTS)/3_place.odb
 # ----------------------------------------------------------------------
 # clock tree, routing and final views
 # ----------------------------------------------------------------------
+CTS_TREE_DB  = $(RESULTS)/4_1_cts_tree.odb
 CTS_DB       = $(RESULTS)/4_cts.odb
 GRT_DB       = $(RESULTS)/5_1_grt.odb
 ROUTE_DB     = $(RESULTS)/5_2_route.odb
@@ -93,26 +137,31 @@ GDS_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS    = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(CTS_DB): $(RESULTS)/3_place.odb flow/cts.tcl $(STAGE_TCL)
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+# the trees, the pclk balance and the scan order, then repair in a
+# session of its own
+$(CTS_TREE_DB): $(RESULTS)/3_place.odb $(STAMPS)/CTS.sum
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts_tree.log
 
-$(GRT_DB): $(CTS_DB) flow/global_route.tcl $(STAGE_TCL)
+$(CTS_DB): $(CTS_TREE_DB) $(STAMPS)/CTS_REPAIR.sum
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(GRT_DB): $(CTS_DB) $(STAMPS)/GRT.sum
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
-$(ROUTE_DB): $(GRT_DB) flow/detail_route.tcl $(STAGE_TCL)
+$(ROUTE_DB): $(GRT_DB) $(STAMPS)/DRT.sum
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # threshold swaps on the extracted routed design
-$(ECO_DB): $(ROUTE_DB) flow/extract.tcl flow/eco.tcl $(STAGE_TCL)
+$(ECO_DB): $(ROUTE_DB) $(STAMPS)/ECO.sum
 	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
-$(FINAL_DB): $(ECO_DB) flow/finish.tcl flow/scan_trace.tcl $(STAGE_TCL)
+$(FINAL_DB): $(ECO_DB) $(STAMPS)/FINISH.sum
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 
 # The layout technology is a run-time copy whose LEF paths count from
 # the DEF's folder, or the stream loses its vias. The SRAMs have no GDS.
-$(GDS): $(FINAL_DB)
+$(GDS): $(FINAL_DB) $(STAMPS)/GDS.sum
 	mkdir -p $(dir $(KLAYOUT_LYT))
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(KLAYOUT_LYT) --lef-files $(GDS_LEFS) --reference-dir $(RESULTS)
@@ -178,9 +227,10 @@ check-m7-selftest:
 # ----------------------------------------------------------------------
 # full sign-off
 # ----------------------------------------------------------------------
+# RECORD=1 also writes the run's figures to runs/signoff.csv.
 .PHONY: signoff-full
 signoff-full: $(GDS)
-	signoff run signoff/tundra_elenc.toml --out $(BUILD)/signoff/full -j $(THREADS)
+	signoff run signoff/tundra_elenc.toml --out $(BUILD)/signoff/full -j $(THREADS) $(if $(RECORD),--record)
 
 # ----------------------------------------------------------------------
 # checks

@@ -123,17 +123,62 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 # asynchronous reset inputs have no hold relation
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
-# The APB request enters core_clk through a two-flop synchronizer, and
-# the address and write data stay stable while it is up. Each path from
-# pclk to core_clk is one of these, bounded to one core period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
+# The exceptions between the clocks name the crossings listed in the
+# sign-off configuration, so that any other path between core_clk and
+# pclk is timed as within one clock, and fails.
 
-# pclk and core_clk are asynchronous
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+# pclk to core_clk: the APB request enters core_clk through a two-flop
+# synchronizer, bounded to one core period
+set request_sync [get_pins {u_regs/u_request_sync.stage1*/D}]
+set_max_delay 941 -ignore_clock_latency -from [get_cells {u_apb_if/request$*}] -to $request_sync
 
-# The acknowledge returns through a two-flop synchronizer with the read
-# data held stable under it, bounded the same way.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
+# the synchronizer's input has no hold relation to core_clk
+set_false_path -hold -from [get_cells {u_apb_if/request$*}] -to $request_sync
 
-# core_clk and pclk are asynchronous
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+# The address, strobes, direction and write data stay stable while the
+# request is up, and the core takes them only after the synchronized
+# request rises: bounded to one core period wherever they go in core_clk.
+set request_fields [get_cells {u_apb_if/request_address* u_apb_if/request_strobe*
+                               u_apb_if/request_write$* u_apb_if/request_write_data*}]
+set_max_delay 941 -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
+
+# held fields have no hold relation to core_clk
+set_false_path -hold -from $request_fields -to [get_clocks core_clk]
+
+# core_clk to pclk: the acknowledge returns through a two-flop
+# synchronizer, bounded the same way
+set acknowledge_sync [get_pins {u_apb_if/u_acknowledge_sync.stage1*/D}]
+set_max_delay 941 -ignore_clock_latency -from [get_cells {u_regs/acknowledge$*}] -to $acknowledge_sync
+
+# the synchronizer's input has no hold relation to pclk
+set_false_path -hold -from [get_cells {u_regs/acknowledge$*}] -to $acknowledge_sync
+
+# The read data and error flag stay stable while the acknowledge is up,
+# and the APB side takes them only after the synchronized acknowledge
+# rises: bounded to one core period wherever they go in pclk.
+set acknowledge_fields [get_cells {u_regs/acknowledge_read_data* u_regs/acknowledge_error*}]
+set_max_delay 941 -ignore_clock_latency -from $acknowledge_fields -to [get_clocks pclk]
+
+# held fields have no hold relation to pclk
+set_false_path -hold -from $acknowledge_fields -to [get_clocks pclk]
+
+# The core's reset state enters pclk through a two-flop synchronizer,
+# so that the APB side answers with PSLVERR while the core is in reset.
+set running_sync [get_pins {u_apb_if/u_core_running_sync.stage1*/D}]
+set_max_delay 941 -ignore_clock_latency -from [get_cells {u_core_reset_sync.sync_out*}] -to $running_sync
+
+# the synchronizer's input has no hold relation to pclk
+set_false_path -hold -from [get_cells {u_core_reset_sync.sync_out*}] -to $running_sync
+
+# Chain 6 passes between the clocks through two lockup latches. With
+# scan_en at 0 no flop takes its scan input, but the timer still checks
+# the hop into it; the hop keeps the crossing bound. The latches come
+# with the chains, after placement; the stages before read no lockups.
+set lockups [get_cells -quiet {scan_lockup_*}]
+if {[llength $lockups] > 0} {
+  # the lockup hops, bounded to one core period
+  set_max_delay 941 -ignore_clock_latency -from $lockups
+
+  # the lockup hops have no hold relation while the chains are idle
+  set_false_path -hold -from $lockups
+}

@@ -76,17 +76,22 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 # asynchronous reset inputs have no hold relation
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
-# The APB request enters core_clk through a two-flop synchronizer, and
-# the address and write data stay stable while it is up. Each path from
-# pclk to core_clk is one of these, bounded to one core period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
+# Both clocks come from the tester in phase, so every path between them
+# is timed as within one clock, setup and hold, at every corner. Chain 6
+# passes from core_clk flops through a lockup latch to the pclk flops
+# and through a second one back to core_clk flops; both hops are timed
+# here, so a latch on the wrong phase or one missing would show as a
+# hold miss.
+#
+# The synchronizers' first stages are plain flops outside the chains;
+# what they take while the chains shift is never shifted out, and their
+# inputs change on the other clock. Only they keep the crossing bound.
+set sync_first [get_pins {u_regs/u_request_sync.stage1*/D
+                          u_apb_if/u_acknowledge_sync.stage1*/D
+                          u_apb_if/u_core_running_sync.stage1*/D}]
 
-# pclk and core_clk are asynchronous
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+# synchronizer inputs, bounded to one core period
+set_max_delay 941 -ignore_clock_latency -to $sync_first
 
-# The acknowledge returns through a two-flop synchronizer with the read
-# data held stable under it, bounded the same way.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
-
-# core_clk and pclk are asynchronous
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+# synchronizer inputs have no hold relation to their own clock
+set_false_path -hold -to $sync_first

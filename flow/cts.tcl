@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# cts.tcl    core clock tree, SRAM clocks and repair at two corners
+# cts.tcl    clock trees, SRAM clocks, pclk balance and scan order
 # ----------------------------------------------------------------------
 
 set corners {slow fast}
@@ -151,52 +151,31 @@ dict for {key iterms} $groups {
 detailed_placement
 
 # ----------------------------------------------------------------------
-# repair
+# scan chains
 # ----------------------------------------------------------------------
-# Port budgets now count from the mean arrival of the built tree.
+# Each chain is ordered by leaf net now that the leaves are known, so
+# that most hops from flop to flop start and end on one leaf buffer and
+# their scan-input hold check carries no skew between branches.
+source flow/scan_reorder.tcl
+set reorder [reorder_scan_chains]
+puts [format "scan chains reordered: %d segments, %d flop-to-flop hops, %d on one leaf before and %d after, %d buffers removed" \
+  [dict get $reorder segments] [dict get $reorder hops] [dict get $reorder same_before] \
+  [dict get $reorder same_after] [dict get $reorder buffers_removed]]
+
+# ----------------------------------------------------------------------
+# pclk insertion delay
+# ----------------------------------------------------------------------
+# pclk is brought to core_clk's mean latency at FF for scan shift, where
+# both run in phase. Latencies count from the built trees.
 set ::clock_tree_built 1
 read_sdc $func_sdc
-
-# Setup is repaired with the scan enable at 0, as sign-off times it. Held
-# free, its paths into pclk flops start at the core tree's mean latency,
-# which the crossing bound ignores at the capture end, and they would
-# read 300 ps short although they belong only to the 10 ns shift mode.
-estimate_parasitics -placement
-set_max_fanout 32 [current_design]
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 10
-
-# Hold is repaired with the enable free, so that shift paths get it too.
-# Sign-off never times the enable itself, which is constant in either
-# mode, so its own paths are left out here.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin 15
+source flow/clock_balance.tcl
+set balance [balance_clock_latency pclk core_clk fast BUFx4_ASAP7_75t_L 20]
+puts "clock balance: $balance buffers at the root of pclk"
 detailed_placement
 check_placement
 
-# clock and repair buffers join the supply nets
+# Repair runs in a session of its own on this database, whose timing
+# graph is then built afresh from the edited netlist.
 global_connect
-write_db $results/4_cts.odb
-
-# ----------------------------------------------------------------------
-# reports
-# ----------------------------------------------------------------------
-set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
-set reports $build/reports
-file mkdir $reports
-
-utl::teeFileBegin $reports/4_cts_timing.rpt
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_clock_skew
-report_design_area
-utl::teeFileEnd
-
-utl::redirectFileBegin $reports/4_cts_paths.rpt
-report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1
-utl::redirectFileEnd
+write_db $results/4_1_cts_tree.odb

@@ -39,7 +39,9 @@ utl::teeFileEnd
 
 # Setup is repaired with the scan enable at 0, as sign-off times it, and
 # hold with the enable free, so that shift paths get it too. The
-# enable's own paths are constant in either mode and left out.
+# enable's own paths are constant in either mode and left out. The hold
+# margin covers the largest gap between the flow's hold slack and
+# sign-off's seen in run 06 (7 ps at the SRAM data pins).
 # Routed slew came out up to 30% above the global routing estimate in
 # run 05, so slew and capacitance keep a margin here.
 global_route -start_incremental
@@ -48,7 +50,11 @@ repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+time_crossings_in_phase
+with_hold_cells {
+  repair_timing -hold -hold_margin 10
+}
+read_sdc $func_sdc
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement

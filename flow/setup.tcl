@@ -53,6 +53,31 @@ foreach corner $corners {
 # ----------------------------------------------------------------------
 # as in synthesis, but scan flops and clock gates may be resized
 set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4_ASAP7_75t_* ICGx*DC_ASAP7*}
+
+# The kit's hold delay cells fall under *xp* above. Hold repair alone
+# may use the LVT ones, through with_hold_cells: one HB cell gives the
+# delay of two or three BUFx2 in less area (Liberty at FF, run 07).
+set hold_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# In scan shift both clocks run in phase, and only the synchronizers'
+# inputs keep an exception between them (tundra_elenc_shift.sdc). Hold
+# repair, which reads the functional constraints with the scan enable
+# free, therefore drops the functional hold exceptions on the other
+# crossings, which the functional constraints leave in these variables.
+proc time_crossings_in_phase {} {
+  unset_path_exceptions -hold -from $::request_fields -to [get_clocks core_clk]
+  unset_path_exceptions -hold -from $::acknowledge_fields -to [get_clocks pclk]
+  if {[llength $::lockups] > 0} {
+    unset_path_exceptions -hold -from $::lockups
+  }
+}
+
+proc with_hold_cells {script} {
+  unset_dont_use $::hold_cells
+  set failed [catch {uplevel 1 $script} result options]
+  set_dont_use $::hold_cells
+  return -options $options $result
+}
 set tap_cell    TAPCELL_ASAP7_75t_L
 set site        asap7sc7p5t
 
