@@ -48,7 +48,7 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # and the stamp is rewritten only when they differ, so make sees a new
 # date on it only then. The netlist gets a stamp of its own content, so
 # that synthesis run again to the same netlist redoes nothing below it.
-STAMPS      = $(FLOW_BUILD)/stamps
+STAMPS      = $(BUILD)/stamps
 STAGE_TCL   = flow/setup.tcl constraints/tundra_elenc_func.sdc
 
 SYNTH_INPUTS      = flow/config.mk flow/synth_canonicalize.tcl design.json \
@@ -84,7 +84,8 @@ $(STAMPS)/NETLIST.sum: $(NETLIST)
 
 # Synthesis runs when its sources change; the flow's own make, which
 # goes by dates, is then told to start afresh.
-$(NETLIST): $(STAMPS)/SYNTH.sum | $(FLOW_BUILD)
+$(NETLIST): $(STAMPS)/SYNTH.sum
+	mkdir -p $(LOGS) $(REPORTS)
 	$(ORFS) clean_synth > /dev/null
 	$(ORFS) synth 2>&1 | tee $(LOGS)/1_synth.log
 	tclsh scripts/synth_units.tcl $(SYNTH_STAT) > $(REPORTS)/synth_units.txt

@@ -377,8 +377,18 @@ core's state is also passed to the ``pclk`` domain through a synchronizer,
 so that the APB front end answers with ``apb_pslverr`` while the core is in
 reset. In test mode both internal resets are held released.
 
-Every crossing is bounded by ``set_max_delay`` of one core period, 941 ps,
-which is below the two-flop synchronizer's settling time in either domain.
+In the functional mode each crossing is bounded by ``set_max_delay`` of one
+core period, 941 ps, which is below the two-flop synchronizer's settling
+time in either domain, and has no hold check. The exceptions name the
+registers of each crossing (the request and acknowledge, their held fields,
+the core's reset state and the scan lockup latches), so any other path
+between the clocks is timed as within one clock and fails.
+
+In scan shift both clocks come from the tester in phase at 100 MHz. Every
+path between them is then timed as within one clock, setup and hold, except
+the inputs of the three synchronizers' first stages, which are outside the
+chains and keep the crossing bound. The lockup hops of the chain that passes
+the ``pclk`` flops are thereby checked at every corner.
 
 7 Floorplan
 ===========
@@ -469,13 +479,33 @@ BUFx8 and BUFx12f buffers, below the 222 clock gates of the RTL too. The SRAM
 clock pins load 25 fF each. They leave the tree while it is built, and each
 macro then gets a BUFx8 of its own beside its pins, driven from the net above
 the nearest leaf buffer, so the macro is clocked one buffer level after that
-net, as the flops of the leaf are. The ``pclk`` tree serves the APB front
-end.
+net, as the flops of the leaf are.
 
-The design has sixteen scan chains of 586 or 587 flip-flops, stitched by
-location, with their ports on the south edge. Each chain runs north and back
-south in its own strip of the core. The chain that passes the ``pclk`` flops
-enters and leaves them through a lockup latch. Synchronizer flops stay out
-of the chains. Each ``scan_out`` leaves through an AND gate with
+The ``pclk`` tree serves the APB front end, about 90 registers, and is
+three buffers deep. A chain of BUFx4 buffers at its root brings the mean
+latency of its registers at FF up to that of ``core_clk``'s, about 180 ps,
+so that paths between the clocks in scan shift need no more hold delay than
+paths within one clock. In the functional mode the chain costs nothing,
+because ``pclk`` is asynchronous and its port budgets count from the mean
+arrival of its own registers.
+
+The design has sixteen scan chains of 586 or 587 flip-flops, with their
+ports on the south edge. They are stitched by location after global
+placement, each running north and back south in its own strip of the core.
+Once the clock tree is built, each chain is ordered again leaf by leaf
+between its fixed elements, so that most hops from one flop to the next
+stay on one leaf net and their scan-input hold check carries no skew
+between tree branches. The chain that passes the ``pclk`` flops enters and
+leaves them through a lockup latch. Synchronizer flops stay out of the
+chains.
+
+Hold is repaired after the clock tree and again at global routing, to a
+margin of 10 ps, which covers the largest gap between the flow's estimate
+and sign-off's extracted hold slack seen so far (7 ps, at the SRAM data
+pins). Hold repair alone may use the kit's LVT delay cells HB1xp67 to
+HB4xp67, which the placement stages bar. At FF the SDFHx1 scan input needs
+about 1 to 15 ps of hold and the flop gives its output 27 to 37 ps after the
+clock, so a hop within one leaf meets hold unaided and a hop between leaves
+needs at most one delay cell. Each ``scan_out`` leaves through an AND gate with
 ``test_mode``, so it is low outside test mode, where the last flop of a chain
 has no reset.
