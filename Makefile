@@ -272,7 +272,7 @@ early: $(CHECK_DB)
 # ----------------------------------------------------------------------
 # pictures
 # ----------------------------------------------------------------------
-PICTURE_DB ?= $(RESULTS)/3_place.odb
+PICTURE_DB ?= $(FINAL_DB)
 
 .PHONY: layout-picture
 layout-picture: doc/layout.png

@@ -2,8 +2,8 @@
 # layout_picture.tcl    shapes of a placed database for the picture
 # ----------------------------------------------------------------------
 
-# Writes one shape a line, in um: die, channel, keepout, macro, pin, and
-# cell with the top-level unit that holds it.
+# Writes one shape a line, in um: die, channel, keepout, macro, pin, cell
+# with the top-level unit that holds it, and each signal wire on M7.
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -29,10 +29,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     puts $out [box_line macro [$master getName] [$inst getBBox]]
-  } elseif {[$inst isPlaced]} {
+  } elseif {[$inst isPlaced] && [$master getType] ne "CORE_SPACER"} {
     set name [$inst getName]
     set unit [lindex [split $name /] 0]
-    if {$unit eq $name || [$master getType] eq "CORE_WELLTAP"} {
+    if {$unit eq $name || ![regexp {^u_[a-z_]+$} $unit] || [$master getType] eq "CORE_WELLTAP"} {
       set unit top
     }
     puts $out [box_line cell $unit [$inst getBBox]]
@@ -44,6 +44,26 @@ foreach bterm [$block getBTerms] {
   }
   foreach pin [$bterm getBPins] {
     puts $out [box_line pin [$bterm getName] [$pin getBBox]]
+  }
+}
+# signal wires on M7, to show the reserved channel clear
+set m7       [[ord::get_db_tech] findLayer M7]
+set iterator [odb::dbWirePathItr]
+set path     [odb::dbWirePath]
+set piece    [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {![$shape isVia] && [$shape getTechLayer] eq $m7} {
+        puts $out [box_line m7wire [$net getName] $shape]
+      }
+    }
   }
 }
 close $out
