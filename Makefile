@@ -136,20 +136,12 @@ rebuild: $(GDS)
 # ----------------------------------------------------------------------
 # hand-off views
 # ----------------------------------------------------------------------
-# GDS, abstract with the reserved M7 channel open, Liberty models at SS
-# and FF, netlist, SPEF and the constraints of both modes.
-HANDOFF      = $(BUILD)/handoff
-HANDOFF_RUN  = HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl
+# make handoff-views builds the views alone, which the full sign-off
+# compares with the committed ones, so it runs them first. make handoff
+# adds the sign-off excerpts and needs that run.
+include scripts/handoff.mk
 
-.PHONY: handoff
-handoff: $(GDS)
-	mkdir -p $(HANDOFF)
-	HANDOFF_VIEW=lef  $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_lef.log
-	HANDOFF_VIEW=slow $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_ss.log
-	HANDOFF_VIEW=fast $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_ff.log
-	cp $(GDS) $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
-	cp constraints/tundra_elenc_func.sdc constraints/tundra_elenc_shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+signoff-full: handoff-views
 
 # ----------------------------------------------------------------------
 # reserved M7 channel

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------
+# handoff.mk    hand-off views, sign-off excerpts and their checks
+# ----------------------------------------------------------------------
+
+# Included from the Makefile, which sets BUILD, FLOW_BUILD, RESULTS, GDS,
+# FINAL_DB, LOGS and OPENROAD. Every target reads the final database as
+# it stands and never rebuilds it, since its chain reaches back to
+# synthesis. RESULTS=DIR points them at another copy of 6_final.odb,
+# .spef, .v and .gds.
+
+# ----------------------------------------------------------------------
+# views
+# ----------------------------------------------------------------------
+# GDS, abstract with the reserved M7 channel open, Liberty models at SS
+# and FF, netlist, SPEF, the constraints of both modes and the scan chain
+# order. Each view is a session of its own. The kit has one set of RC
+# rules, so the SPEF of both corners is the same extraction.
+HANDOFF          = $(BUILD)/handoff
+HANDOFF_WORK     = $(FLOW_BUILD)/handoff
+HANDOFF_INPUTS   = $(FINAL_DB) $(RESULTS)/6_final.spef $(RESULTS)/6_final.v $(GDS)
+HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_RESULTS=$(RESULTS) \
+                   $(OPENROAD) flow/handoff.tcl
+
+.PHONY: handoff-inputs handoff-views
+handoff-inputs:
+	for file in $(HANDOFF_INPUTS); do \
+	  test -f $$file || { echo "hand-off: missing $$file"; exit 1; }; \
+	done
+
+handoff-views: handoff-inputs
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK) $(LOGS)
+	HANDOFF_VIEW=lef  $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_lef.log
+	HANDOFF_VIEW=slow $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_ss.log
+	HANDOFF_VIEW=fast $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_ff.log
+	cp $(GDS) $(HANDOFF)/tundra_elenc.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/tundra_elenc.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/tundra_elenc_ss.spef
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/tundra_elenc_ff.spef
+	cp constraints/tundra_elenc_func.sdc constraints/tundra_elenc_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# ----------------------------------------------------------------------
+# sign-off reports
+# ----------------------------------------------------------------------
+# The verdict and excerpts of setup, hold, IR drop, DRC and LVS, from a
+# sign-off run that judged the same GDS and database.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
+
+.PHONY: handoff-signoff-run handoff-reports
+handoff-signoff-run:
+	test -f $(HANDOFF_SIGNOFF)/report.json || \
+	  { echo "hand-off: no sign-off run in $(HANDOFF_SIGNOFF); run make signoff-full first"; exit 1; }
+
+handoff-reports: handoff-signoff-run
+	python3 scripts/signoff_excerpts.py $(HANDOFF_SIGNOFF) $(HANDOFF)/signoff $(GDS) $(FINAL_DB)
+
+# ----------------------------------------------------------------------
+# hand-off
+# ----------------------------------------------------------------------
+# views, then what needs the sign-off run, which is looked for first
+.PHONY: handoff
+handoff: handoff-inputs handoff-signoff-run
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-reports
