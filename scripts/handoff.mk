@@ -56,6 +56,32 @@ handoff-reports: handoff-signoff-run
 	python3 scripts/signoff_excerpts.py $(HANDOFF_SIGNOFF) $(HANDOFF)/signoff $(GDS) $(FINAL_DB)
 
 # ----------------------------------------------------------------------
+# timing models against sign-off
+# ----------------------------------------------------------------------
+# Slack at a few ports from the Liberty models against sign-off's own,
+# setup at SS and hold at FF.
+COMPARE_PORTS    = src_data[0] base_data[0] rec_ready coef_ready \
+                   rec_data[0] coef_data[0] apb_pwdata[0] apb_prdata[0]
+COMPARE_WORK     = $(HANDOFF_WORK)/compare
+COMPARE_RUN      = COMPARE_WORK=$(COMPARE_WORK) COMPARE_PORTS="$(COMPARE_PORTS)" COMPARE_RESULTS=$(RESULTS)
+
+.PHONY: handoff-compare
+handoff-compare: handoff-signoff-run
+	mkdir -p $(HANDOFF)/signoff
+	for corner in slow:ss:SS fast:ff:FF; do \
+	  IFS=: read corner tag upper <<< "$$corner"; \
+	  $(COMPARE_RUN) COMPARE_STEP=block COMPARE_CORNER=$$corner \
+	    $(OPENROAD) scripts/compare_views.tcl > $(LOGS)/7_compare_block_$$tag.log 2>&1 || \
+	    { tail -5 $(LOGS)/7_compare_block_$$tag.log; exit 1; }; \
+	  $(COMPARE_RUN) COMPARE_STEP=model COMPARE_CORNER=$$corner COMPARE_MODEL=$(HANDOFF)/tundra_elenc_$$tag.lib \
+	    COMPARE_SIGNOFF=$(HANDOFF_SIGNOFF)/timing/func/$$upper/sta.tsv \
+	    sta -exit -no_init -no_splash scripts/compare_views.tcl > $(COMPARE_WORK)/model_$$tag.txt 2>&1 || \
+	    { cat $(COMPARE_WORK)/model_$$tag.txt; exit 1; }; \
+	done
+	cat $(COMPARE_WORK)/model_ss.txt $(COMPARE_WORK)/model_ff.txt > $(HANDOFF)/signoff/views_against_signoff.txt
+	cat $(HANDOFF)/signoff/views_against_signoff.txt
+
+# ----------------------------------------------------------------------
 # hand-off
 # ----------------------------------------------------------------------
 # views, then what needs the sign-off run, which is looked for first
@@ -63,3 +89,4 @@ handoff-reports: handoff-signoff-run
 handoff: handoff-inputs handoff-signoff-run
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-reports
+	$(MAKE) --no-print-directory handoff-compare
