@@ -6,48 +6,154 @@
 Tundra-ELENC integration notes
 =====================================
 
-1 Views
+1 Block
 =======
 
-The block is delivered as one hardened macro, ``tundra_elenc``, of 196.452 x
-130.950 um. ``make handoff`` writes the views to ``build/handoff`` from the
-final database, as listed in the following table.
+Tundra-ELENC is delivered as one hardened macro, ``tundra_elenc``, with an
+outline of 196.452 x 130.950 um (25,725.389 um2). The chip places two
+copies, one for each encode channel. Both copies are the same GDS,
+abstract and timing models, and each has its own clocks, resets, supply
+straps, scan ports and reserved M7 channel. Every figure in these notes
+comes from the final layout of run 06 and its full sign-off run, unless it
+names another run. That run ended in SIGNOFF OPEN: every check passed, and
+only the two goals were open, against locked limits that have since been
+restated for ``LANES = 2``.
 
-==============================  ================================================
-File                            Content
-==============================  ================================================
-``6_final.gds``                 layout, without the SRAM macros' own layout
-``tundra_elenc.lef``            abstract: pins, and every used layer obstructed
-                                except M7 over the reserved channel and M9
-``tundra_elenc_ss.lib``         timing model at SS, 0.63 V, 100 C
-``tundra_elenc_ff.lib``         timing model at FF
-``6_final.v``                   netlist, fillers removed
-``6_final.spef``                parasitics of the final layout
-``tundra_elenc_func.sdc``       constraints of the functional mode
-``tundra_elenc_shift.sdc``      constraints of scan shift
-==============================  ================================================
+Both copies are placed in R0. The outline is not a whole number of M5 or
+M7 pitches, so in a mirrored or rotated orientation the pins and the tracks
+of the reserved channel leave the chip's tracks. In R0 they stay on them
+when the block's origin lies on a multiple of 0.96 um in x (the M5, M7 and
+M9 pitches) and of 2.16 um in y (the M4 pitch and the row). Placed one above
+the other at the same x, the two copies line up their reserved channels,
+so one bus crosses both straight.
 
-The ASAP7 SRAM views used inside the block (fakeregfile_128x64 and
-fakeram7_64x256) have typical timing only, so the block's models are
-estimates wherever an SRAM lies on a path. Each model was written in a
-session of its own, with the port drivers left out, so that the chip times
-the arcs with its own drivers.
+2 Pins
+======
 
-2 Clocks and resets
-===================
+Signal pins are 24 x 84 nm shapes on the die edge, on M4 on the west and
+east edges and on M5 on the north and south edges. They are grouped on the
+edges as given in the following table, with the span that each group takes
+along its edge.
 
-``core_clk`` runs at 941 ps and ``pclk`` at 10 ns, asynchronous to each
-other. Both clock pins are on the north edge. The ports of each domain are
-timed against the mean clock arrival at its port registers, which lie within
-47 ps of each other. Both resets are synchronized inside the block, and the
-sequence after a core reset alone is given in the interface specification.
+==========================================  ======  =====  =====  ==================
+Ports                                       Edge    Layer  Pins   Span
+==========================================  ======  =====  =====  ==================
+``src_*``, ``base_*``                       west    M4     96     y 61.056 to 70.296
+``coef_*``, ``rec_*``                       east    M4     128    y 60.384 to 72.696
+``apb_*``, ``pclk``, ``presetn``,           north   M5     110    x 90.336 to 145.464
+``bits_*``, ``core_clk``, ``core_rst_n``
+``scan_*``, ``test_mode``                   south   M5     34     x 22.560 to 108.120
+==========================================  ======  =====  =====  ==================
 
-3 Port budgets
-==============
+The ports themselves, their widths and their protocols are given in the
+interface specification, sections 1 and 2. Every input but ``coef_ready``
+and ``rec_ready`` is registered at the pin, and every output comes from a
+flip-flop.
 
-The block meets the external delays of the following table at SS. Each
-holds in both directions of its interface. Inputs are assumed to be driven
-by a BUFx2_ASAP7_75t_L and outputs to load 4 fF.
+3 Reserved M7 channel
+=====================
+
+A third of the M7 tracks, one full-height channel from x 65.456 to 130.928
+um, is reserved for the chip's frame-memory bus. It holds 1,023 M7 tracks
+(pitch 64 nm, the first at x 65.488 um) and has no block shape on M7, signal
+or supply. The M7 channel check showed this on run 06 (1,926 M7 shapes
+checked, none in the channel). The abstract leaves M7 open over the channel
+and obstructs it elsewhere.
+
+The chip may route vertical M7 wires through the channel, entering and
+leaving at the north and south edges. M6 below and M8 above are obstructed
+over the whole outline, so a wire in the channel can make no via inside the
+block. Block signals and the doubled M6 supply straps run below the
+channel and the M8 supply straps above it. The bus couples to them, which
+the chip's extraction sees from the block's layout and not from the
+abstract.
+
+4 Power
+=======
+
+The supply pins are the block's M9 straps, 18 for VDD and 18 for VSS, each
+1.6 um wide at a pitch of 10.8 um and running from y 2.151 to 128.799 um.
+VDD straps start at x 5.36 um and VSS straps at x 3.36 um. M8 and M9 carry
+the power that the chip delivers, and no block signal uses them.
+
+The static IR drop inside the block was analysed by sign-off with every M9
+strap held at the supply over its whole length, at the workload's power of
+76.0 mW at TT. The block uses 1.24% of VDD (8.69 mV) and 0.96% of VSS (6.74
+mV) of the specification's 3% for each rail. The drops of the levels add,
+so where the chip holds each rail to 3% overall, its own drop down to the
+block's M9 pins may take the rest, 1.76% on VDD and 2.04% on VSS.
+
+Each strap carries about 6 mA. A strap of 0.4 ohm a square that is fed only
+at its ends drops about 24 mV at mid-height, more than the whole budget, so
+the chip must join each strap to its own grid along its length, at least
+every 40 um.
+
+5 Clocks
+========
+
+``core_clk`` and ``pclk`` are asynchronous to each other. Every crossing
+between them passes a two-flop synchronizer and is bounded by a maximum
+delay of one core period, 941 ps. The clocks of each mode are given in the
+following table.
+
+=======  ============  ========  ==================  =================
+Mode     Clock         Period    Setup uncertainty   Hold uncertainty
+=======  ============  ========  ==================  =================
+func     ``core_clk``  941 ps    28 ps               8 ps
+func     ``pclk``      10 ns     300 ps              8 ps
+shift    ``core_clk``  10 ns     300 ps              8 ps
+shift    ``pclk``      10 ns     300 ps              8 ps
+=======  ============  ========  ==================  =================
+
+In ``shift`` mode both clocks come from the tester at 100 MHz. The delay
+of the rising edge from each clock pin to the registers, as the timing
+models give it, is listed in the following table. It is nominal, from a
+sharp edge at the pin.
+
+=============  ====================  ====================
+Clock          SS, shortest-longest  FF, shortest-longest
+=============  ====================  ====================
+``core_clk``   184.0 to 271.0 ps     118.5 to 169.4 ps
+``pclk``       98.4 to 109.5 ps      59.7 to 68.1 ps
+=============  ====================  ====================
+
+The port budgets of section 7 count from the mean clock arrival at the
+block's registers. Sign-off of run 06 measured it with the port's BUFx2
+driver and 5% OCV: 277.1 ps at SS and 162.6 ps at FF for ``core_clk``,
+and 133.6 ps and 77.8 ps for ``pclk``. The port registers lie within 8.7
+ps of that mean.
+
+6 Resets
+========
+
+``core_rst_n`` and ``presetn`` are active low and asynchronous. Each passes
+a two-flop synchronizer in its own domain inside the block, so it may rise
+or fall at any time, and a domain enters and leaves reset at its second
+clock edge after the pin changes. The behaviour of each reset alone is
+given in the interface specification, section 5. A core reset must restart
+the block's neighbours with it, in the sequence that the interface
+specification, section 5.1, requires:
+
+#. Hold ``core_rst_n`` low for at least three ``core_clk`` cycles.
+#. Reset or flush the frame fetch, the base encoder, the entropy coder and
+   the frame writer while ``core_rst_n`` is low.
+#. Raise ``core_rst_n``. The first beats offered on ``src_`` and ``base_``
+   are beat 0 of a frame's first tile.
+#. Rewrite the frame registers over APB before that frame's first tile is
+   offered.
+
+The block accepts a transfer on every port from the first edge after it
+leaves reset. While the core is in reset, APB transfers complete with
+``apb_pslverr``. An APB reset alone leaves the core and every stream
+running. In test mode both internal resets are held released.
+
+7 Port timing
+=============
+
+The block meets the external delays of the following table at SS and holds
+from zero at FF. Each delay holds in both directions of its interface and
+counts from the mean clock arrival of section 5. Inputs are taken to be
+driven by a BUFx2_ASAP7_75t_L and outputs to load 4 fF.
 
 ==========================================  ======  ===============
 Ports                                       Edge    External delay
@@ -61,31 +167,125 @@ Ports                                       Edge    External delay
 ``scan_*``, ``test_mode`` (shift, 100 MHz)  south   5 ns
 ==========================================  ======  ===============
 
-4 Power
-=======
+These budgets, not the timing models, are what the block's sign-off
+guarantees. Section 11 gives how far the models read from it.
 
-The supply pins are the block's M9 straps, 1.6 um wide, one VDD and one VSS
-in every 10.8 um of the width, over the full height of the core. The block's
-static IR drop is analysed with every M9 strap held at the supply over its
-whole length, so the chip must join each strap to its own grid along its
-length. Each VDD strap carries about 6 mA, and a strap of 0.4 ohm a square
-that is fed only at its ends drops about 24 mV at mid-height, so the chip's
-own straps or bumps should meet each block strap at least every 40 um. The
-chip's drop adds to the block's.
+8 Reconstruction and the frame writer
+=====================================
 
-5 Reserved M7 channel
-=====================
+The frame writer merges ``rec_`` with the base layer through a delay line
+that advances by one base beat for each ``rec_`` beat transferred, as the
+interface specification, section 2.6, states. The block never holds more
+than 128 base beats that it has accepted on ``base_`` and not yet delivered
+on ``rec_``, so a delay line of 128 beats never overflows. Without stalls
+the difference stays at or below 73 beats.
 
-The chip's frame-memory bus crosses the block on M7 between x 65.456 and
-130.928 um, over the full height. The block has no shape on M7 there, and
-the abstract leaves that span open on M7. Elsewhere M7 carries block signals
-and supply straps.
+The latency from beat 0 of a tile on both inputs to beat 0 of its
+reconstruction is 105 ``core_clk`` cycles at ``LANES = 2`` (bench run
+``workload`` of run 06), the same for every tile when the inputs keep up
+and ``rec_ready`` is high. The block takes one tile every 32 cycles.
 
-6 Scan
+9 Scan
 ======
 
-Sixteen scan chains of 587 flip-flops each shift at 100 MHz from
-``scan_in[i]`` to ``scan_out[i]`` on the south edge, with ``test_mode`` and
-``scan_en`` high. The chain order and the inversion at each flip-flop are
-written to ``scan_chains.txt`` beside the final database. Outside test mode
-every ``scan_out`` is low.
+The block has 16 scan chains of 587 flip-flops each, 9,392 in all, as the
+chain file of the final database of run 06 lists them. Chain ``i`` shifts
+from ``scan_in[i]`` to ``scan_out[i]``, all on the south edge. The
+synchronizer flip-flops are left out of the chains. Chain 6 holds the 85
+``pclk`` flip-flops at positions 252 to 336, entered through a lockup latch
+on ``core_clk`` and left through one on ``pclk``. The scan flip-flops have an
+inverting output only, so each chain inverts an odd number of times, and a
+bit shifted in at ``scan_in`` leaves ``scan_out`` inverted. The chain file
+gives the parity at every position.
+
+In ``shift`` mode ``test_mode`` and ``scan_en`` are high, both clocks run at
+100 MHz from the tester, and every scan port has 5 ns of the 10 ns period
+outside the block. ``scan_en`` also enables every clock gate. Outside test
+mode every ``scan_out`` is held low by an AND gate with ``test_mode``.
+
+10 Views
+========
+
+``make handoff-views`` writes the views to ``build/handoff`` from the
+routed, extracted final database, and ``make handoff`` adds the sign-off
+excerpts and the comparison of section 11 from the full sign-off run. The
+abstract and both timing models are also committed in ``views/``, and
+sign-off checks that they equal the ones built. The views are listed in
+the following table.
+
+==================================  ===========================================
+File                                Content
+==================================  ===========================================
+``tundra_elenc.gds``                layout; the SRAM macros are instances with
+                                    no layout of their own
+``tundra_elenc.lef``                abstract: pins, supply pins on M9, M1 to M8
+                                    obstructed except M7 over the channel
+``tundra_elenc_ss.lib``             timing model, SS, 0.63 V, 100 C, ``func``
+``tundra_elenc_ff.lib``             timing model, FF, 0.77 V, 0 C, ``func``
+``tundra_elenc.v``                  netlist, fillers removed
+``tundra_elenc_ss.spef``            parasitics for the SS corner
+``tundra_elenc_ff.spef``            parasitics for the FF corner
+``tundra_elenc_func.sdc``           constraints of the functional mode
+``tundra_elenc_shift.sdc``          constraints of scan shift
+``tundra_elenc_scan_chains.txt``    chain order and parity at each position
+``signoff/``                        sign-off verdict, excerpts of setup, hold,
+                                    IR drop, DRC and LVS, and section 11's table
+==================================  ===========================================
+
+ASAP7 has one set of RC rules, so both SPEF files hold the same extraction.
+Each timing model was written in an OpenROAD session with its corner alone,
+from the functional SDC with its ``set_driving_cell`` left out, because
+``write_timing_model`` would count the driver into every arc, the clock
+port's too. On run 06 that driver had moved the arcs by 15 to 55 ps. The
+SDC files source the sign-off command's ``sdc.tcl`` for the mean clock
+arrival, and are given for the chip's flat timing of the block.
+
+11 Timing models against sign-off
+=================================
+
+``make handoff`` timed a top that holds only the timing model, with the
+functional SDC's drivers, loads, uncertainty and 5% derates and with each
+port's external delay as sign-off applied it, and compared the slack at
+eight ports with sign-off's own report of run 06. A session on the layout
+itself gave sign-off's figure exactly at every port, so the difference is
+what the model leaves out. Sign-off's slack, the model's and their
+difference are given in the following table, in ps, for setup at SS and
+hold at FF. A positive difference means that the model reads better.
+
+=================  =====  ===========  ==========  ======  ===========  ==========  ======
+Port               Dir    SS sign-off  SS model    Diff.   FF sign-off  FF model    Diff.
+=================  =====  ===========  ==========  ======  ===========  ==========  ======
+``src_data[0]``    in     257.2        273.4       +16.2   20.0         24.5        +4.4
+``base_data[0]``   in     332.1        349.1       +17.0   30.6         35.2        +4.6
+``rec_ready``      in     58.0         83.5        +25.4   24.8         29.9        +5.1
+``coef_ready``     in     24.6         55.9        +31.3   30.6         35.8        +5.2
+``rec_data[0]``    out    323.8        330.1       +6.3    45.3         57.6        +12.4
+``coef_data[0]``   out    424.0        430.6       +6.6    41.9         54.0        +12.2
+``apb_pwdata[0]``  in     4560.0       4566.6      +6.6    20.8         28.1        +7.3
+``apb_prdata[0]``  out    4576.1       4587.7      +11.6   48.3         50.6        +2.2
+=================  =====  ===========  ==========  ======  ===========  ==========  ======
+
+The models read better at every port, by up to 31 ps of setup and 12 ps of
+hold. ``write_timing_model`` leaves out the SDC's 5% OCV derates inside the
+block, so an input's setup constraint lacks 5% of its internal path and of
+its register's clock delay. At ``src_data[0]`` that is 5% of 108 ps and of
+214 ps, the 16 ps of the table. The loss is largest at ``coef_ready`` and
+``rec_ready``, whose paths are the longest, since they fan out to wide load
+enables. Each output has
+one clock-to-output table for early and late arrival, and output hold reads
+about 12 ps better at FF. The constraints are scalars for a sharp input
+edge. The chip must therefore hold the block's ports to the budgets of
+section 7, or keep these margins where it times the block by its models.
+
+12 Estimates
+============
+
+The ASAP7 SRAM views (fakeregfile_128x64 and fakeram7_64x256) have typical
+timing only, so every path inside the block that starts or ends at an SRAM
+was signed off with 10% derates and is an estimate. No port path of run 06
+starts or ends at an SRAM (0 of 366 signal ports, searched by
+``make handoff``), so the timing models' arcs do not rest on those views.
+The IR drop and the power of section 4 rest on the SRAM power assumed by
+the specification (2 mW for each 128 x 64 and 4 mW for the 64 x 256) and
+are estimates too. The SRAMs have no layout, so DRC and LVS took them as
+their LEF pins.
