@@ -87,3 +87,31 @@ The own checks and the M7 channel check were run again on this layout and
 passed (SLVT share 11.9%, 1,926 M7 shapes and none in the channel). The
 hand-off commands wrote the abstract, with M7 open from x 65.456 to
 130.928 um, and the Liberty models at SS and FF.
+
+5 Hand-off views
+================
+
+The first Liberty models of this layout were written from the functional
+SDC as it stands. ``write_timing_model`` counted its BUFx2 driver into every
+arc, that of ``core_clk`` too, and the ``set_drive 0`` after the SDC did not
+take the driver away. ``make handoff-views`` now writes each model from a
+run-time copy of the SDC without ``set_driving_cell``. On a copy of the
+final database it took 3 min 46 s on 4 threads, and ``make handoff`` with
+the sign-off excerpts and the comparison of the models with sign-off took
+6 min 28 s. A second build gave the same abstract, models and chain file
+byte for byte. Some arcs of the SS model before and after are given in the
+following table, in ps.
+
+====================================================  ============  ============
+Arc at SS                                             Driver        No driver
+====================================================  ============  ============
+``src_data[0]`` setup, rising                         -136.9        -91.2
+``rec_data[0]`` clock-to-output, 1.44 fF              391.3         336.0
+``core_clk`` longest clock tree path                  326.2         271.0
+====================================================  ============  ============
+
+Timed in a top of their own, the new models read better than sign-off at
+every port compared, by up to 31 ps of setup at SS and 12 ps of hold at
+FF, since ``write_timing_model`` applies none of the SDC's OCV derates.
+The integration notes, section 11, give the table. The models were not
+changed for it.

@@ -62,8 +62,12 @@ Closed:
   (`flow/`): floorplan, power grid, scan swap and stitching, placement, clock
   tree with a buffer for each SRAM's clock pins, global and detailed
   routing, an ECO stage of threshold swaps on the extracted layout, fill and
-  GDS. `make handoff` writes the abstract with M7 open over the reserved
-  channel, Liberty models at SS and FF, netlist, SPEF and SDC.
+  GDS. `make handoff-views` writes the abstract with M7 open over the
+  reserved channel, Liberty models at SS and FF, netlist, SPEF, SDC and the
+  scan chain order; `make handoff` adds the sign-off excerpts and the
+  models' slack against sign-off's. The abstract and the models are
+  committed in `views/`, and sign-off's rebuilt check holds them to the
+  build.
 - `make signoff` from a clean checkout: 1 h 57 min 40 s on 8 threads,
   11.8 GB largest resident set (runs/06). The own checks (scan shift,
   four-state, SLVT share, clocks and utilization, M7 channel) pass, and
@@ -82,8 +86,12 @@ Open:
   before routing and the ECO stage only swaps thresholds.
 - The final layout of run 06 was finished by the ECO, finish and GDS
   commands on the routed database of the clean-checkout run, not by one
-  `make signoff` of the current commit. `make handoff`'s commands were run
-  on it; the target itself was not run from a clean checkout.
+  `make signoff` of the current commit. `make handoff` was run on a copy
+  of it (runs/06), not from a clean checkout, and the committed views come
+  from that copy.
+- The timing models read up to 31 ps of setup and 12 ps of hold better
+  than sign-off at the ports compared, because `write_timing_model` applies
+  none of the OCV derates (integration notes, section 11).
 - Hold repair adds about 10,900 buffers, 8,300 of them on scan inputs,
   whose hold time at FF exceeds a flop's clock-to-output.
 - Four mutant survivors remain: a pointer test in the input buffer, a clock
@@ -124,7 +132,10 @@ minutes. Other targets:
 | `make coverage` | the bench with coverage |
 | `make rebuild` | synthesis to GDS on 8 threads, about 85 minutes |
 | `make signoff` | `rebuild`, the full sign-off run and the own checks, with time and peak memory (needs `/usr/bin/time`); about 2 hours |
-| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF and SDC in `build/handoff` |
+| `make handoff-views` | GDS, abstract, Liberty at SS and FF, netlist, SPEF, SDC and chain order in `build/handoff` |
+| `make handoff` | `handoff-views`, the sign-off verdict and excerpts, and the models' slack against sign-off's; fails without a full sign-off run of the same layout |
+| `make views-update` | `handoff-views`, then the abstract and the models copied to `views/` |
+| `make handoff-rebuilt`, `make handoff-rebuilt-selftest` | sign-off's comparison of `views/` with the build, and its test on changed copies |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final layout, and their tests on bad inputs |
 | `make layout-picture` | `doc/layout.png` from the placed database |
 
@@ -143,4 +154,5 @@ minutes. Other targets:
 | `flow/` | flow configuration and stage scripts |
 | `scripts/` | checks and report scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
+| `views/` | generated abstract and timing models, committed for the rebuilt check |
 | `runs/` | run table and run records |
