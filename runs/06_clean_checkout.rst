@@ -96,10 +96,10 @@ SDC as it stands. ``write_timing_model`` counted its BUFx2 driver into every
 arc, that of ``core_clk`` too, and the ``set_drive 0`` after the SDC did not
 take the driver away. ``make handoff-views`` now writes each model from a
 run-time copy of the SDC without ``set_driving_cell``. On a copy of the
-final database it took 3 min 46 s on 4 threads, and ``make handoff`` with
-the sign-off excerpts and the comparison of the models with sign-off took
-6 min 28 s. A second build gave the same abstract, models and chain file
-byte for byte. Some arcs of the SS model before and after are given in the
+final database it took 3 min 46 s and 3 min 2 s in two runs on 4 threads,
+and ``make handoff`` with the sign-off excerpts and the comparison of the
+models with sign-off took 6 min 28 s and 7 min 5 s, on a shared machine.
+Every build gave the same abstract, models and chain file byte for byte. Some arcs of the SS model before and after are given in the
 following table, in ps.
 
 ====================================================  ============  ============
