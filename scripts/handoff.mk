@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------
+# handoff.mk    hand-off views, sign-off excerpts and their checks
+# ----------------------------------------------------------------------
+
+# Included from the Makefile, which sets BUILD, FLOW_BUILD, RESULTS, GDS,
+# FINAL_DB, LOGS and OPENROAD. Every target reads the final database as
+# it stands and never rebuilds it, since its chain reaches back to
+# synthesis. RESULTS=DIR points them at another copy of 6_final.odb,
+# .spef, .v and .gds.
+
+# ----------------------------------------------------------------------
+# views
+# ----------------------------------------------------------------------
+# GDS, abstract with the reserved M7 channel open, Liberty models at SS
+# and FF, netlist, SPEF, the constraints of both modes and the scan chain
+# order. Each view is a session of its own. The kit has one set of RC
+# rules, so the SPEF of both corners is the same extraction.
+HANDOFF          = $(BUILD)/handoff
+HANDOFF_WORK     = $(FLOW_BUILD)/handoff
+HANDOFF_INPUTS   = $(FINAL_DB) $(RESULTS)/6_final.spef $(RESULTS)/6_final.v $(GDS)
+HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_RESULTS=$(RESULTS) \
+                   $(OPENROAD) flow/handoff.tcl
+
+.PHONY: handoff-inputs handoff-views
+handoff-inputs:
+	for file in $(HANDOFF_INPUTS); do \
+	  test -f $$file || { echo "hand-off: missing $$file"; exit 1; }; \
+	done
+
+handoff-views: handoff-inputs
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK) $(LOGS)
+	HANDOFF_VIEW=lef  $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_lef.log
+	HANDOFF_VIEW=slow $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_ss.log
+	HANDOFF_VIEW=fast $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_ff.log
+	cp $(GDS) $(HANDOFF)/tundra_elenc.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/tundra_elenc.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/tundra_elenc_ss.spef
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/tundra_elenc_ff.spef
+	cp constraints/tundra_elenc_func.sdc constraints/tundra_elenc_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# ----------------------------------------------------------------------
+# sign-off reports
+# ----------------------------------------------------------------------
+# The verdict and excerpts of setup, hold, IR drop, DRC and LVS, from a
+# sign-off run that judged the same GDS and database.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
+
+.PHONY: handoff-signoff-run handoff-reports
+handoff-signoff-run:
+	test -f $(HANDOFF_SIGNOFF)/report.json || \
+	  { echo "hand-off: no sign-off run in $(HANDOFF_SIGNOFF); run make signoff-full first"; exit 1; }
+
+handoff-reports: handoff-signoff-run
+	python3 scripts/signoff_excerpts.py $(HANDOFF_SIGNOFF) $(HANDOFF)/signoff $(GDS) $(FINAL_DB)
+
+# ----------------------------------------------------------------------
+# timing models against sign-off
+# ----------------------------------------------------------------------
+# Slack at a few ports from the Liberty models against sign-off's own,
+# setup at SS and hold at FF.
+COMPARE_PORTS    = src_data[0] base_data[0] rec_ready coef_ready \
+                   rec_data[0] coef_data[0] apb_pwdata[0] apb_prdata[0]
+COMPARE_WORK     = $(HANDOFF_WORK)/compare
+COMPARE_RUN      = COMPARE_WORK=$(COMPARE_WORK) COMPARE_PORTS="$(COMPARE_PORTS)" COMPARE_RESULTS=$(RESULTS)
+
+.PHONY: handoff-compare
+handoff-compare: handoff-signoff-run
+	mkdir -p $(HANDOFF)/signoff
+	for corner in slow:ss:SS fast:ff:FF; do \
+	  IFS=: read corner tag upper <<< "$$corner"; \
+	  $(COMPARE_RUN) COMPARE_STEP=block COMPARE_CORNER=$$corner \
+	    $(OPENROAD) scripts/compare_views.tcl > $(LOGS)/7_compare_block_$$tag.log 2>&1 || \
+	    { tail -5 $(LOGS)/7_compare_block_$$tag.log; exit 1; }; \
+	  $(COMPARE_RUN) COMPARE_STEP=model COMPARE_CORNER=$$corner COMPARE_MODEL=$(HANDOFF)/tundra_elenc_$$tag.lib \
+	    COMPARE_SIGNOFF=$(HANDOFF_SIGNOFF)/timing/func/$$upper/sta.tsv \
+	    sta -exit -no_init -no_splash scripts/compare_views.tcl > $(COMPARE_WORK)/model_$$tag.txt 2>&1 || \
+	    { cat $(COMPARE_WORK)/model_$$tag.txt; exit 1; }; \
+	done
+	cat $(COMPARE_WORK)/model_ss.txt $(COMPARE_WORK)/model_ff.txt > $(HANDOFF)/signoff/views_against_signoff.txt
+	cat $(HANDOFF)/signoff/views_against_signoff.txt
+
+# ----------------------------------------------------------------------
+# hand-off
+# ----------------------------------------------------------------------
+# views, then what needs the sign-off run, which is looked for first
+.PHONY: handoff
+handoff: handoff-inputs handoff-signoff-run
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-reports
+	$(MAKE) --no-print-directory handoff-compare
+
+# ----------------------------------------------------------------------
+# committed views
+# ----------------------------------------------------------------------
+# The abstract and the Liberty models are committed in views/ from a
+# fresh build, and sign-off's rebuilt check holds them to it. The check
+# reads no database.
+VIEWS            = tundra_elenc.lef tundra_elenc_ss.lib tundra_elenc_ff.lib
+
+.PHONY: views-update handoff-rebuilt handoff-rebuilt-selftest
+views-update: handoff-views
+	cp $(addprefix $(HANDOFF)/,$(VIEWS)) views/
+
+handoff-rebuilt:
+	signoff run signoff/tundra_elenc.toml --only rebuilt --out $(BUILD)/signoff/rebuilt
+
+# The check must fail on committed copies with M7 closed one track
+# further into the channel and one setup figure 5 ps off. The copies and
+# a configuration that names them stay in the build folder.
+REBUILT_SELFTEST = $(HANDOFF_WORK)/rebuilt_selftest
+
+handoff-rebuilt-selftest:
+	rm -rf $(REBUILT_SELFTEST)
+	mkdir -p $(REBUILT_SELFTEST)/views
+	cp $(addprefix views/,$(VIEWS)) $(REBUILT_SELFTEST)/views/
+	sed -i 's/^\(     RECT  0 0 \)65\.456 /\165.520 /' $(REBUILT_SELFTEST)/views/tundra_elenc.lef
+	awk '/timing_type : setup_rising/ && !done { hit = 1 } \
+	     hit && /values\("/ { match($$0, /"[-0-9.]+/); \
+	       value = substr($$0, RSTART + 1, RLENGTH - 1); \
+	       sub(/"[-0-9.]+/, "\"" sprintf("%.5f", value + 5)); hit = 0; done = 1 } { print }' \
+	  views/tundra_elenc_ss.lib > $(REBUILT_SELFTEST)/views/tundra_elenc_ss.lib
+	sed 's|committed = "views/|committed = "$(REBUILT_SELFTEST)/views/|' signoff/tundra_elenc.toml \
+	  > $(REBUILT_SELFTEST)/tundra_elenc.toml
+	! cmp -s views/tundra_elenc.lef $(REBUILT_SELFTEST)/views/tundra_elenc.lef
+	! cmp -s views/tundra_elenc_ss.lib $(REBUILT_SELFTEST)/views/tundra_elenc_ss.lib
+	if signoff run $(REBUILT_SELFTEST)/tundra_elenc.toml --only rebuilt --out $(REBUILT_SELFTEST)/out \
+	     > $(REBUILT_SELFTEST)/signoff.log 2>&1; then \
+	  echo "FAIL handoff-rebuilt-selftest: sign-off passed changed committed views"; exit 1; \
+	fi
+	jq -r '.checks.rebuilt.items[] | select(.status == "fail") | "\(.name): \(.text)"' \
+	  $(REBUILT_SELFTEST)/out/report.json | tee $(REBUILT_SELFTEST)/failed.txt
+	grep -q 'tundra_elenc.lef' $(REBUILT_SELFTEST)/failed.txt
+	grep -q 'tundra_elenc_ss.lib' $(REBUILT_SELFTEST)/failed.txt
+	echo "PASS handoff-rebuilt-selftest: both changed views were found"
