@@ -315,8 +315,9 @@ include scripts/checks.mk
 # ----------------------------------------------------------------------
 # sign-off from a clean checkout
 # ----------------------------------------------------------------------
-# Synthesis to GDS, the sign-off command and the own checks. The own
-# checks run even when the command fails, so both verdicts are kept.
+# Synthesis to GDS, the hand-off views, the sign-off command, the own
+# checks and the sign-off excerpts of the hand-off. The own checks run
+# even when the command fails, so both verdicts are kept.
 # /usr/bin/time gives the wall time and the largest single process.
 SIGNOFF_TIME = $(BUILD)/signoff/full_time.txt
 
@@ -331,6 +332,7 @@ signoff-steps:
 	failed=0; \
 	$(MAKE) --no-print-directory signoff-full || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
+	$(MAKE) --no-print-directory handoff-reports handoff-compare || failed=1; \
 	exit $$failed
 
 # ----------------------------------------------------------------------

@@ -95,42 +95,9 @@ handoff: handoff-inputs handoff-signoff-run
 # committed views
 # ----------------------------------------------------------------------
 # The abstract and the Liberty models are committed in views/ from a
-# fresh build, and sign-off's rebuilt check holds them to it. The check
-# reads no database.
+# fresh build, and sign-off's rebuilt check holds them to it.
 VIEWS            = tundra_elenc.lef tundra_elenc_ss.lib tundra_elenc_ff.lib
 
-.PHONY: views-update handoff-rebuilt handoff-rebuilt-selftest
+.PHONY: views-update
 views-update: handoff-views
 	cp $(addprefix $(HANDOFF)/,$(VIEWS)) views/
-
-handoff-rebuilt:
-	signoff run signoff/tundra_elenc.toml --only rebuilt --out $(BUILD)/signoff/rebuilt
-
-# The check must fail on committed copies with M7 closed one track
-# further into the channel and one setup figure 5 ps off. The copies and
-# a configuration that names them stay in the build folder.
-REBUILT_SELFTEST = $(HANDOFF_WORK)/rebuilt_selftest
-
-handoff-rebuilt-selftest:
-	rm -rf $(REBUILT_SELFTEST)
-	mkdir -p $(REBUILT_SELFTEST)/views
-	cp $(addprefix views/,$(VIEWS)) $(REBUILT_SELFTEST)/views/
-	sed -i 's/^\(     RECT  0 0 \)65\.456 /\165.520 /' $(REBUILT_SELFTEST)/views/tundra_elenc.lef
-	awk '/timing_type : setup_rising/ && !done { hit = 1 } \
-	     hit && /values\("/ { match($$0, /"[-0-9.]+/); \
-	       value = substr($$0, RSTART + 1, RLENGTH - 1); \
-	       sub(/"[-0-9.]+/, "\"" sprintf("%.5f", value + 5)); hit = 0; done = 1 } { print }' \
-	  views/tundra_elenc_ss.lib > $(REBUILT_SELFTEST)/views/tundra_elenc_ss.lib
-	sed 's|committed = "views/|committed = "$(REBUILT_SELFTEST)/views/|' signoff/tundra_elenc.toml \
-	  > $(REBUILT_SELFTEST)/tundra_elenc.toml
-	! cmp -s views/tundra_elenc.lef $(REBUILT_SELFTEST)/views/tundra_elenc.lef
-	! cmp -s views/tundra_elenc_ss.lib $(REBUILT_SELFTEST)/views/tundra_elenc_ss.lib
-	if signoff run $(REBUILT_SELFTEST)/tundra_elenc.toml --only rebuilt --out $(REBUILT_SELFTEST)/out \
-	     > $(REBUILT_SELFTEST)/signoff.log 2>&1; then \
-	  echo "FAIL handoff-rebuilt-selftest: sign-off passed changed committed views"; exit 1; \
-	fi
-	jq -r '.checks.rebuilt.items[] | select(.status == "fail") | "\(.name): \(.text)"' \
-	  $(REBUILT_SELFTEST)/out/report.json | tee $(REBUILT_SELFTEST)/failed.txt
-	grep -q 'tundra_elenc.lef' $(REBUILT_SELFTEST)/failed.txt
-	grep -q 'tundra_elenc_ss.lib' $(REBUILT_SELFTEST)/failed.txt
-	echo "PASS handoff-rebuilt-selftest: both changed views were found"

@@ -135,7 +135,6 @@ minutes. Other targets:
 | `make handoff-views` | GDS, abstract, Liberty at SS and FF, netlist, SPEF, SDC and chain order in `build/handoff` |
 | `make handoff` | `handoff-views`, the sign-off verdict and excerpts, and the models' slack against sign-off's; fails without a full sign-off run of the same layout |
 | `make views-update` | `handoff-views`, then the abstract and the models copied to `views/` |
-| `make handoff-rebuilt`, `make handoff-rebuilt-selftest` | sign-off's comparison of `views/` with the build, and its test on changed copies |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final layout, and their tests on bad inputs |
 | `make layout-picture` | `doc/layout.png` from the placed database |
 
