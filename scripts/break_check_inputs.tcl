@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------
 
 # Run as: tclsh scripts/break_check_inputs.tcl KIND INPUT OUTPUT [ARGUMENT]
-#   unknown_flop  INPUT netlist, ARGUMENT part of a flop name: its D becomes 1'bx
-#   slvt          INPUT netlist: every third LVT cell becomes SLVT
-#   swap_chain    INPUT chain file, ARGUMENT chain: flops 10 and 11 trade places
+#   unknown_flop     INPUT netlist, ARGUMENT part of a flop name: its D becomes 1'bx
+#   slvt             INPUT netlist: every third LVT cell becomes SLVT
+#   swap_chain       INPUT chain file, ARGUMENT chain: flops 10 and 11 trade places
+#   tie_test_enable  INPUT netlist, ARGUMENT part of a clock gate name: its SE becomes 1'b0
 if {[llength $argv] < 3} {
   puts "FAIL break: usage: break_check_inputs.tcl KIND INPUT OUTPUT \[ARGUMENT\]"
   exit 1
@@ -26,6 +27,19 @@ switch -- $kind {
         set inside 1
       }
       if {$inside && [regsub {\.D\([^)]*\)} $line ".D(1'bx)" line]} {
+        set inside  0
+        set changed 1
+      }
+      lappend result $line
+    }
+  }
+  tie_test_enable {
+    set inside 0
+    foreach line $lines {
+      if {!$changed && [regexp {^\s*ICG\w+_ASAP7_75t_\w+\s} $line] && [string first $argument $line] >= 0} {
+        set inside 1
+      }
+      if {$inside && [regsub {\.SE\([^)]*\)} $line ".SE(1'b0)" line]} {
         set inside  0
         set changed 1
       }

@@ -86,7 +86,7 @@ four-state-selftest: $(CELL_MODELS)
 # ----------------------------------------------------------------------
 # scan shift simulation
 # ----------------------------------------------------------------------
-.PHONY: scan-shift scan-shift-selftest
+.PHONY: scan-shift scan-shift-selftest scan-shift-gate-selftest
 scan-shift: $(CELL_MODELS)
 	$(call run_check,scan_shift,scan_shift,tclsh scripts/scan_shift_sim.tcl $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECKS)/scan_shift $(SIM_MODELS))
 
@@ -101,6 +101,22 @@ scan-shift-selftest: $(CELL_MODELS)
 	fi
 	grep '^FAIL scan_shift .*FLOP chain 3 position 1[01] ' $(SELFTEST)/scan_shift.log
 	echo "PASS scan_shift-selftest: the swapped flops were found"
+
+# The clock gate of one word of the inverse transposition array gets its
+# test enable tied low, so its flops shift only when the gate's functional
+# enable happens to be high. The RTL tests cannot see this, because the
+# RTL has no scan chains.
+SCAN_GATE = u_transpose_inv/g_row[0].g_column[0].u_word_gate
+
+scan-shift-gate-selftest: $(CELL_MODELS)
+	mkdir -p $(SELFTEST)
+	tclsh scripts/break_check_inputs.tcl tie_test_enable $(FINAL_NETLIST) $(SELFTEST)/tied_test_enable.v '$(SCAN_GATE)'
+	if tclsh scripts/scan_shift_sim.tcl $(SELFTEST)/tied_test_enable.v $(SCAN_CHAINS) \
+	     $(SELFTEST)/scan_shift_gate $(SIM_MODELS) > $(SELFTEST)/scan_shift_gate.log; then \
+	  echo "FAIL scan_shift-gate-selftest: passed a netlist with a clock gate's test enable tied low"; exit 1; \
+	fi
+	grep '^FAIL scan_shift .*flop_errors=[1-9]' $(SELFTEST)/scan_shift_gate.log
+	echo "PASS scan_shift-gate-selftest: the clock gate that does not open in shift was found"
 
 # ----------------------------------------------------------------------
 # threshold mix
@@ -145,7 +161,7 @@ clocks-selftest:
 # ----------------------------------------------------------------------
 # Every check runs, and the target fails after the last when any failed.
 OWN_CHECKS      = four-state four-state-final scan-shift vt-share clocks
-OWN_SELFTESTS   = four-state-selftest scan-shift-selftest vt-share-selftest clocks-selftest
+OWN_SELFTESTS   = four-state-selftest scan-shift-selftest scan-shift-gate-selftest vt-share-selftest clocks-selftest
 TOP_MAKEFILE   := $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks own-checks-selftest
