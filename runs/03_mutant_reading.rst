@@ -53,3 +53,12 @@ store then matches its RTL in the same random comparison. The gate-level
 runs from an all-ones start also failed, because the bench counted output
 beats in the first two cycles, before the reset had passed the block's
 synchronizer. The bench now judges no beat before the third core cycle.
+
+4 Survivors
+===========
+
+With the fix, the check passed its bars with six survivors, and two of them
+were answered by better tests in commit 3ddbce1. The four that are left
+change no output of the RTL while ``scan_en`` is low. Their reasoning, the
+scan shift selftest that answers the clock gate among them, and the run
+that gave the figures are in ``tb/README.rst``, section 4.
