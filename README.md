@@ -86,10 +86,17 @@ Open:
   on it; the target itself was not run from a clean checkout.
 - Hold repair adds about 10,900 buffers, 8,300 of them on scan inputs,
   whose hold time at FF exceeds a flop's clock-to-output.
-- Four mutant survivors remain: a pointer test in the input buffer, a clock
-  gate's test enable (seen only in scan mode), a commitment flag in the
-  rate control's frame queue and a tile-start condition in the quantizer.
-  Better tests for them are not written yet.
+- The mutant check still counts four survivors, 28 of 30 and 18 of 20 in
+  `build/signoff/mutants` of commit 44e38f6, because its proof does not
+  decide them in time. None changes an output of the RTL while `scan_en`
+  is low (`tb/README.rst`, section 4). The pointer test in the input
+  buffer is equivalent in every mode, and the commitment flag in the rate
+  control's queue and the tile-start condition in the quantizer differ
+  only while `scan_en` holds the clock gates open. The clock gate's test
+  enable differs only in shift mode, and the same fault in the netlist
+  fails the scan shift simulation (`make scan-shift-gate-selftest`). That
+  selftest has been run on the scan-stitched netlist of placement only,
+  not on a final netlist.
 - The SRAM views are typical-only ASAP7 models, so paths through them and
   the IR drop are estimates.
 
