@@ -275,6 +275,20 @@ doc/layout.png: $(PICTURE_DB) scripts/layout_picture.tcl scripts/layout_picture.
 	klayout -zz -r scripts/layout_picture.py -rd shapes=$(FLOW_BUILD)/picture/shapes.txt -rd png=$@
 
 # ----------------------------------------------------------------------
+# reports
+# ----------------------------------------------------------------------
+# hold cells of repair, and the clock skew between scan chain neighbours
+REPORT_DB ?= $(FINAL_DB)
+
+.PHONY: scan-hold-report
+scan-hold-report:
+	test -f $(REPORT_DB)
+	REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_CHAINS=$(RESULTS)/scan_chains.txt \
+	  $(OPENROAD) scripts/scan_hold_report.tcl > $(LOGS)/scan_hold_report.log 2>&1
+	grep -E '^(hold|standard|neighbours)' $(LOGS)/scan_hold_report.log | tee $(REPORTS)/scan_hold_report.txt
+	test $$(wc -l < $(REPORTS)/scan_hold_report.txt) -eq 5
+
+# ----------------------------------------------------------------------
 # model and vectors
 # ----------------------------------------------------------------------
 PYTHON     ?= python3
@@ -333,6 +347,7 @@ signoff-steps:
 	$(MAKE) --no-print-directory signoff-full || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	$(MAKE) --no-print-directory handoff-reports handoff-compare || failed=1; \
+	$(MAKE) --no-print-directory scan-hold-report || failed=1; \
 	exit $$failed
 
 # ----------------------------------------------------------------------

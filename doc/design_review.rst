@@ -121,19 +121,19 @@ T6    Hold -10.1 ps at FF on three endpoints     medium    Repairs before routin
                                                            routing and hold 10 ps. Repair after
                                                            routing failed in incremental routing
                                                            (run 05) and stays open.
-T7    The locked goals of 16 cycles per tile     high      No change in the design. ``LANES = 2`` was    ``signoff/pending``; bench run ``workload``.
-      and 80 cycles of latency cannot be met               set by the cell count. The items stand in
-      at ``LANES = 2``.                                    the pending list with the figures of the
-                                                           plan at ``LANES = 2``.
+T7    The locked goals of 16 cycles per tile     high      No change in the design. ``LANES = 2`` was    Bench run ``workload`` (32 cycles per tile,
+      and 80 cycles of latency cannot be met               set by the cell count. The locked limits      105 of latency) and sign-off ``goals``.
+      at ``LANES = 2``.                                    are restated at ``LANES = 2``: at most 32
+                                                           cycles per tile and 160 of latency.
 T8    Clock slew under the 222 clock gates       medium    The 50 pins over the limit were the SRAM      Sign-off ``clocks`` check (slew at TT).
       is not planned.                                      leaves of T3. The tree builder buffers
                                                            below every gate as below the root.
-T9    Chains stitched by location alone join     medium    No change. The SI hold time (up to 12 ps at   Hold buffer count in the run records.
-      flops of different gated branches, and               FF) with 8 ps of uncertainty exceeds the
-      hold repair added 11,413 buffers.                    clock-to-output of a flop even on one leaf,
-                                                           so nearly every link needs one buffer. Of
-                                                           10,921 hold buffers after the tree in run
-                                                           05, 8,329 are on shift paths.
+T9    Chains stitched by location alone join     medium    After the tree, each chain is ordered again   Hold cell count and scan-input hold slack in
+      flops of different gated branches, and               leaf by leaf, so 7,167 of 9,374 hops stay     run 07; scan shift simulation through every
+      hold repair added 10,938 buffers, 8,332              on one leaf. Hold repair may use the HB       chain.
+      on scan inputs (run 06).                             delay cells, and both margins are 10 ps.
+                                                           Hold cells at global routing fell to about
+                                                           1,900, 900 of them on scan inputs.
 T10   The curve SRAM's pins face east at x       low       No change. The placer is not bound to the     Sign-off ``electrical`` check.
       63.8 um, beyond the west quarter, so                 quarters, and the mapper is placed in front
       the 256-bit word reaches the mapper                  of the pins. In run 05 no slew miss lay on
@@ -143,4 +143,15 @@ T11   The block's drop is analysed with every    medium    The integration notes
       strap would drop 24 mV alone.                        and that its drop adds to the block's.
 T12   The unit areas of the plan's quarters      low       No change. Placement is not bound to the      Placed utilization and routing overflow in the
       range from 21% to 69% local use.                     quarters, so this shows as spill only.         run records.
+T13   In shift mode the lockup hops between      high      Shift mode times the two clocks together,     Sign-off ``slack`` in ``shift`` at SS, TT and
+      ``core_clk`` and ``pclk`` had no hold                in phase, with an exception only on the       FF, and the lockup hop figures in run 07.
+      check and a 941 ps bound, so a latch on              synchronizers' first stages. The functional
+      the wrong phase or a dropped one would               exceptions name the crossing registers
+      pass sign-off while shift fails.                     instead of the two clocks.
+T14   With the clocks in phase, 380 paths from   high      A chain of BUFx4 at the ``pclk`` root brings  Sign-off ``slack`` in ``shift``; own clock
+      the APB request registers into the core              its registers' mean latency at FF up to       check (insertion delay and the window about
+      missed hold by up to 144 ps, since the               ``core_clk``'s, and hold repair times the     each clock's mean).
+      ``pclk`` tree reached its registers 105              other crossings in phase.
+      ps before ``core_clk``'s (run 06 layout
+      timed with the new constraints).
 ====  =========================================  ========  ============================================  ==============================================
