@@ -220,10 +220,12 @@ check-m7-selftest:
 # ----------------------------------------------------------------------
 # full sign-off
 # ----------------------------------------------------------------------
-# RECORD=1 also writes the run's figures to runs/signoff.csv.
+# RECORD=1 also writes the run's figures to runs/signoff.csv, and
+# RELEASE=1 judges the release bars, with nothing open.
 .PHONY: signoff-full
 signoff-full: $(GDS)
-	signoff run signoff/tundra_elenc.toml --out $(BUILD)/signoff/full -j $(THREADS) $(if $(RECORD),--record)
+	signoff run signoff/tundra_elenc.toml --out $(BUILD)/signoff/full -j $(THREADS) \
+	  $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 # ----------------------------------------------------------------------
 # checks
