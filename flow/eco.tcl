@@ -40,33 +40,39 @@ for {set round 0} {$round < 10} {incr round} {
   if {[llength $paths] == 0} {
     break
   }
-  set candidates {}
+  # The pins are read off every path first: a hold query between two
+  # paths can free the paths that are still to be read.
+  set pins {}
   foreach path $paths {
     foreach point [get_property $path points] {
-      set pin  [get_property $point pin]
-      set name [get_full_name $pin]
-      set cut  [string last / $name]
-      if {$cut < 0} {
-        continue
-      }
-      set inst_name [string range $name 0 [expr {$cut - 1}]]
-      set inst      [$block findInst $inst_name]
-      if {$inst eq "NULL" || [dict exists $swapped $inst_name] || [dict exists $candidates $inst_name]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] ||
-          [regexp {^(SDF|DFF|ICG|DLL)} $base] || [string match clk* $inst_name]} {
-        continue
-      }
-      if {[get_property $pin slack_min] < 20} {
-        continue
-      }
-      dict set candidates $inst_name $base
+      dict set pins [get_property $point pin] 1
     }
   }
   set path_count [llength $paths]
   unset paths
+
+  set candidates {}
+  foreach pin [dict keys $pins] {
+    set name [get_full_name $pin]
+    set cut  [string last / $name]
+    if {$cut < 0} {
+      continue
+    }
+    set inst_name [string range $name 0 [expr {$cut - 1}]]
+    set inst      [$block findInst $inst_name]
+    if {$inst eq "NULL" || [dict exists $swapped $inst_name] || [dict exists $candidates $inst_name]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] ||
+        [regexp {^(SDF|DFF|ICG|DLL)} $base] || [string match clk* $inst_name]} {
+      continue
+    }
+    if {[get_property $pin slack_min] < 20} {
+      continue
+    }
+    dict set candidates $inst_name $base
+  }
   dict for {inst_name base} $candidates {
     replace_cell $inst_name ${base}_ASAP7_75t_SL
     dict set swapped $inst_name ${base}_ASAP7_75t_L
