@@ -3,10 +3,12 @@
 # ----------------------------------------------------------------------
 
 # Included from the Makefile, which sets BUILD, FLOW_BUILD, RESULTS, GDS,
-# FINAL_DB, LOGS and OPENROAD. Every target reads the final database as
-# it stands and never rebuilds it, since its chain reaches back to
-# synthesis. RESULTS=DIR points them at another copy of 6_final.odb,
-# .spef, .v and .gds.
+# FINAL_DB, LOGS and OPENROAD. The views need the final database, so in a
+# clean checkout make handoff builds the layout first, and the excerpts
+# need the full sign-off run, which it runs when none is there. Stages are
+# redone only when their inputs' content changes. RESULTS=DIR points the
+# targets at another copy of 6_final.odb, .spef, .v and .gds, which is
+# then used as it stands.
 
 # ----------------------------------------------------------------------
 # views
@@ -22,7 +24,7 @@ HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_R
                    $(OPENROAD) flow/handoff.tcl
 
 .PHONY: handoff-inputs handoff-views
-handoff-inputs:
+handoff-inputs: $(if $(filter command line,$(origin RESULTS)),,$(GDS))
 	for file in $(HANDOFF_INPUTS); do \
 	  test -f $$file || { echo "hand-off: missing $$file"; exit 1; }; \
 	done
@@ -48,9 +50,9 @@ handoff-views: handoff-inputs
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
 
 .PHONY: handoff-signoff-run handoff-reports
-handoff-signoff-run:
-	test -f $(HANDOFF_SIGNOFF)/report.json || \
-	  { echo "hand-off: no sign-off run in $(HANDOFF_SIGNOFF); run make signoff-full first"; exit 1; }
+handoff-signoff-run: handoff-inputs
+	test -f $(HANDOFF_SIGNOFF)/report.json || $(MAKE) --no-print-directory signoff-full
+	test -f $(HANDOFF_SIGNOFF)/report.json
 
 handoff-reports: handoff-signoff-run
 	python3 scripts/signoff_excerpts.py $(HANDOFF_SIGNOFF) $(HANDOFF)/signoff $(GDS) $(FINAL_DB)
