@@ -77,17 +77,84 @@ stage's timing report, are given in the following table. Run 06's column is
 the global routing database that the clean checkout of run 06 rebuilt after
 the outline freeze (commit caab95e), whose stages equal run 06's.
 
-=================================  ============  ============
-Figure at global routing           Run 06        Run 07
-=================================  ============  ============
-hold cells                         10,938        1,954
-hold cell area                     797.5 um2     198.3 um2
-hold cells leading to a scan input 8,332         924
-standard cells                     72,744        63,380
-standard cell area                 10,062 um2    9,416 um2
-utilization (with macros)          55%           52%
-setup WNS at SS (estimate)         +3.7 ps       +2.1 ps
-hold WNS at FF (estimate, func)    +10.9 ps      +8.5 ps
-routing overflow                   0             0
-wirelength                         475,891 um    489,200 um
-=================================  ============  ============
+===================================  ============  ============
+Figure at global routing             Run 06        Run 07
+===================================  ============  ============
+hold cells                           10,938        1,954
+hold cell area                       797.5 um2     198.3 um2
+hold cells leading to a scan input   8,332         924
+standard cells                       72,744        63,380
+standard cell area                   10,062 um2    9,416 um2
+utilization (with macros)            55%           52%
+setup WNS at SS (estimate)           +3.7 ps       +2.1 ps
+hold WNS at FF (estimate, func)      +10.9 ps      +8.5 ps
+routing overflow                     0             0
+wirelength                           475,891 um    489,200 um
+===================================  ============  ============
+
+4 Routing, ECO and sign-off
+===========================
+
+Detailed routing ended with no violation. On the extracted layout 12 paths
+through the transposition read multiplexers (``rd_index`` to ``rd_data``)
+missed setup at SS by up to 17.2 ps, against 3.4 ps in run 06. The ECO
+stage then stopped in the timer::
+
+   worst slack max -17.24
+   Signal 11 received
+    2# sta::PathExpanded::expand(sta::Path const*, bool)
+
+The stage queried the hold slack of one path's pins while the later paths
+of the same round were still to be read, and that query had freed them.
+Commit 02405e2 reads the pins of every path first. The clone was updated to
+it, and because the stages depend on their inputs' content, only the ECO
+and the stages after it ran again. The ECO swapped 44 cells to SLVT, and
+setup at SS went from -17.2 ps (TNS -72.6 ps) to +2.9 ps.
+
+The sign-off run with ``--record`` gave SIGNOFF FAIL on one check alone,
+``rebuilt``, because the committed timing models were still those of run 06.
+Every other check passed, and the own checks passed. The main figures are
+given in the following table, in ps where not stated.
+
+===============================  =============  =============
+Figure                           Run 06         Run 07
+===============================  =============  =============
+setup WNS, func, SS              +2.8           +2.9
+setup WNS, shift, SS             n/a            +795.8
+hold WNS, func, FF               +3.2           +0.7
+hold WNS, shift, FF              +3.2           +0.7
+slew, worst at SS                0.256 ns       0.267 ns
+clock pin slew at TT             31.7           36.2
+port register skew, core_clk     8.7            15.2
+IR drop, VDD / VSS               1.24%, 0.96%   1.18%, 0.91%
+placed cells                     72,744         63,380
+cell area                        10,062 um2     9,416 um2
+utilization                      55.1%          52.4%
+SLVT share                       11.9%          13.7%
+power at TT                      76.0 mW        74.7 mW
+DRC markers judged               0              0
+===============================  =============  =============
+
+The lockup hops of the chain that now holds the ``pclk`` flops (chain 11)
+gave the following lines in shift mode (``timing/shift/CORNER/sta.tsv``).
+The hop from each latch into the next scan input now has a hold check and
+half the 10 ns shift period for setup, since the latch opens while its
+launching clock is low.
+
+==============================================  =========  =========  =========  =========
+Hop                                             Setup SS   Hold SS    Setup FF   Hold FF
+==============================================  =========  =========  =========  =========
+core_clk flop to ``scan_lockup_11_0``           4,606      60.5       4,655      25.1
+``scan_lockup_11_0`` to first ``pclk`` flop     4,524      5,022      4,603      5,009
+last ``pclk`` flop to ``scan_lockup_11_1``      4,654      56.2       4,659      22.9
+``scan_lockup_11_1`` to next core_clk flop      4,434      5,112      4,575      5,040
+==============================================  =========  =========  =========  =========
+
+The worst hold in both modes, +0.7 ps at FF, is a scan hop between two
+leaves whose clock arrivals differ by 43 ps (``u_dct_row`` into
+``u_transpose_inv``), whose routed parasitics took away the 10 ps that
+hold repair left at global routing. The flow's own timing of the extracted
+layout gives the same figure as sign-off, so the ECO stage sees it.
+
+The clean-checkout ``make signoff`` took 1 h 13 min 47 s up to the stopped
+ECO stage, with 11.5 GB as the largest resident set.

@@ -24,10 +24,12 @@ Run   Subject                    Stage       WNS       TNS     Hold    Overflow 
                                  extracted                     at FF
 06    clean checkout, ECO        routed,     +2.8      0       +3.2    0         0      10,062
                                  extracted                     at FF
+07    shift crossing timed,      routed,     +2.9      0       +0.7    0         0      9,416
+      hold repair rebuilt        extracted                     at FF
 ====  =========================  ==========  ========  ======  ======  ========  =====  =========
 
 Run 01's area is the synthesized area with the macros. Run 02's area is
 from the placement report and leaves the macros out. Run 04's DRC column
-is the router's own count; the sign-off DRC deck was not reached. For runs
-05 and 06 the DRC column is the sign-off deck's count of judged markers,
+is the router's own count; the sign-off DRC deck was not reached. From run
+05 on the DRC column is the sign-off deck's count of judged markers,
 and the area is the sign-off run's cell area without the macros.
