@@ -14,10 +14,8 @@ outline of 196.452 x 130.950 um (25,725.389 um2). The chip places two
 copies, one for each encode channel. Both copies are the same GDS,
 abstract and timing models, and each has its own clocks, resets, supply
 straps, scan ports and reserved M7 channel. Every figure in these notes
-comes from the final layout of run 06 and its full sign-off run, unless it
-names another run. That run ended in SIGNOFF OPEN: every check passed, and
-only the two goals were open, against locked limits that have since been
-restated for ``LANES = 2``.
+comes from the final layout of run 07 and its full sign-off run, unless it
+names another run.
 
 Both copies are placed in R0. The outline is not a whole number of M5 or
 M7 pitches, so in a mirrored or rotated orientation the pins and the tracks
@@ -56,7 +54,7 @@ flip-flop.
 A third of the M7 tracks, one full-height channel from x 65.456 to 130.928
 um, is reserved for the chip's frame-memory bus. It holds 1,023 M7 tracks
 (pitch 64 nm, the first at x 65.488 um) and has no block shape on M7, signal
-or supply. The M7 channel check showed this on run 06 (1,926 M7 shapes
+or supply. The M7 channel check showed this on run 07 (2,014 M7 shapes
 checked, none in the channel). The abstract leaves M7 open over the channel
 and obstructs it elsewhere.
 
@@ -78,10 +76,10 @@ the power that the chip delivers, and no block signal uses them.
 
 The static IR drop inside the block was analysed by sign-off with every M9
 strap held at the supply over its whole length, at the workload's power of
-76.0 mW at TT. The block uses 1.24% of VDD (8.69 mV) and 0.96% of VSS (6.74
+74.7 mW at TT. The block uses 1.18% of VDD (8.24 mV) and 0.91% of VSS (6.35
 mV) of the specification's 3% for each rail. The drops of the levels add,
 so where the chip holds each rail to 3% overall, its own drop down to the
-block's M9 pins may take the rest, 1.76% on VDD and 2.04% on VSS.
+block's M9 pins may take the rest, 1.82% on VDD and 2.09% on VSS.
 
 Each strap carries about 6 mA. A strap of 0.4 ohm a square that is fed only
 at its ends drops about 24 mV at mid-height, more than the whole budget, so
@@ -91,10 +89,16 @@ every 40 um.
 5 Clocks
 ========
 
-``core_clk`` and ``pclk`` are asynchronous to each other. Every crossing
-between them passes a two-flop synchronizer and is bounded by a maximum
-delay of one core period, 941 ps. The clocks of each mode are given in the
-following table.
+``core_clk`` and ``pclk`` are asynchronous to each other in the functional
+mode. The APB request, its acknowledge and the core's reset state cross
+through two-flop synchronizers, and the fields held with the request and
+with the acknowledge cross as qualified data. Each crossing is bounded by a
+maximum delay of one core period, 941 ps, and has no hold check. The
+exceptions name the registers of each crossing (the request and the
+acknowledge into their synchronizers, the held request and acknowledge
+fields, the core's reset state into its synchronizer, and the scan lockup
+latches), so any other path between the clocks is timed as within one clock.
+The clocks of each mode are given in the following table.
 
 =======  ============  ========  ==================  =================
 Mode     Clock         Period    Setup uncertainty   Hold uncertainty
@@ -105,23 +109,37 @@ shift    ``core_clk``  10 ns     300 ps              8 ps
 shift    ``pclk``      10 ns     300 ps              8 ps
 =======  ============  ========  ==================  =================
 
-In ``shift`` mode both clocks come from the tester at 100 MHz. The delay
-of the rising edge from each clock pin to the registers, as the timing
-models give it, is listed in the following table. It is nominal, from a
-sharp edge at the pin.
+In ``shift`` mode both clocks come from the tester at 100 MHz, in phase.
+Every path between them is then timed as within one clock, setup and hold,
+at every corner. Only the inputs of the first stages of the three
+synchronizers keep the 941 ps bound with no hold check. The chip must
+therefore bring both clocks to the block in phase while the chains shift.
+
+A chain of eight BUFx4 at the ``pclk`` root raises the latency of the
+``pclk`` registers close to that of the ``core_clk`` registers, so that
+paths between the clocks in shift mode need no more hold delay than paths
+within one clock. The delay of the rising edge from each clock pin to the
+registers, as the timing models give it, is listed in the following table.
+It is nominal, from a sharp edge at the pin.
 
 =============  ====================  ====================
 Clock          SS, shortest-longest  FF, shortest-longest
 =============  ====================  ====================
-``core_clk``   184.0 to 271.0 ps     118.5 to 169.4 ps
-``pclk``       98.4 to 109.5 ps      59.7 to 68.1 ps
+``core_clk``   187.8 to 274.9 ps     122.0 to 173.4 ps
+``pclk``       296.2 to 317.3 ps     174.4 to 185.5 ps
 =============  ====================  ====================
 
 The port budgets of section 7 count from the mean clock arrival at the
-block's registers. Sign-off of run 06 measured it with the port's BUFx2
-driver and 5% OCV: 277.1 ps at SS and 162.6 ps at FF for ``core_clk``,
-and 133.6 ps and 77.8 ps for ``pclk``. The port registers lie within 8.7
-ps of that mean.
+block's registers. Sign-off of run 07 measured it with the port's BUFx2
+driver and 5% OCV, as given in the following table. The port registers lie
+within 15.2 ps of their clock's mean.
+
+=============  ========  ========
+Clock          SS        FF
+=============  ========  ========
+``core_clk``   280.4 ps  164.7 ps
+``pclk``       311.6 ps  182.4 ps
+=============  ========  ========
 
 6 Resets
 ========
@@ -182,26 +200,32 @@ the difference stays at or below 73 beats.
 
 The latency from beat 0 of a tile on both inputs to beat 0 of its
 reconstruction is 105 ``core_clk`` cycles at ``LANES = 2`` (bench run
-``workload`` of run 06), the same for every tile when the inputs keep up
+``workload`` of run 07), the same for every tile when the inputs keep up
 and ``rec_ready`` is high. The block takes one tile every 32 cycles.
 
 9 Scan
 ======
 
 The block has 16 scan chains of 587 flip-flops each, 9,392 in all, as the
-chain file of the final database of run 06 lists them. Chain ``i`` shifts
+chain file of the final database of run 07 lists them. Chain ``i`` shifts
 from ``scan_in[i]`` to ``scan_out[i]``, all on the south edge. The
-synchronizer flip-flops are left out of the chains. Chain 6 holds the 85
-``pclk`` flip-flops at positions 252 to 336, entered through a lockup latch
-on ``core_clk`` and left through one on ``pclk``. The scan flip-flops have an
+synchronizer flip-flops are left out of the chains. After the clock tree is
+built, each chain is ordered again leaf by leaf, so the order within a chain
+follows the clock tree of its own layout. Chain 11 holds the 85 ``pclk``
+flip-flops at positions 252 to 336, entered through a lockup latch on
+``core_clk`` and left through one on ``pclk``. The scan flip-flops have an
 inverting output only, so each chain inverts an odd number of times, and a
 bit shifted in at ``scan_in`` leaves ``scan_out`` inverted. The chain file
-gives the parity at every position.
+gives the clock and the parity at every position.
 
-In ``shift`` mode ``test_mode`` and ``scan_en`` are high, both clocks run at
-100 MHz from the tester, and every scan port has 5 ns of the 10 ns period
-outside the block. ``scan_en`` also enables every clock gate. Outside test
-mode every ``scan_out`` is held low by an AND gate with ``test_mode``.
+In ``shift`` mode ``test_mode`` and ``scan_en`` are high, both clocks run in
+phase at 100 MHz from the tester, and every scan port has 5 ns of the 10 ns
+period outside the block. The hops into and out of the lockup latches are
+timed for setup and hold as any other scan hop is. Hold is repaired mostly
+with the kit's HB4xp67 delay cells. Run 07 has 1,954 hold cells, of which
+1,915 are HB4xp67 and the rest BUFx2, and 924 sit on paths into a scan
+input. ``scan_en`` also enables every clock gate. Outside test mode every
+``scan_out`` is held low by an AND gate with ``test_mode``.
 
 10 Views
 ========
@@ -236,9 +260,8 @@ ASAP7 has one set of RC rules, so both SPEF files hold the same extraction.
 Each timing model was written in an OpenROAD session with its corner alone,
 from the functional SDC with its ``set_driving_cell`` left out, because
 ``write_timing_model`` would count the driver into every arc, the clock
-port's too. On run 06 that driver had moved the arcs by 15 to 55 ps. The
-SDC files source the sign-off command's ``sdc.tcl`` for the mean clock
-arrival, and are given for the chip's flat timing of the block.
+port's too. The SDC files source the sign-off command's ``sdc.tcl`` for the
+mean clock arrival, and are given for the chip's flat timing of the block.
 
 11 Timing models against sign-off
 =================================
@@ -246,7 +269,7 @@ arrival, and are given for the chip's flat timing of the block.
 ``make handoff`` timed a top that holds only the timing model, with the
 functional SDC's drivers, loads, uncertainty and 5% derates and with each
 port's external delay as sign-off applied it, and compared the slack at
-eight ports with sign-off's own report of run 06. A session on the layout
+eight ports with sign-off's own report of run 07. A session on the layout
 itself gave sign-off's figure exactly at every port, so the difference is
 what the model leaves out. Sign-off's slack, the model's and their
 difference are given in the following table, in ps, for setup at SS and
@@ -255,34 +278,37 @@ hold at FF. A positive difference means that the model reads better.
 =================  =====  ===========  ==========  ======  ===========  ==========  ======
 Port               Dir    SS sign-off  SS model    Diff.   FF sign-off  FF model    Diff.
 =================  =====  ===========  ==========  ======  ===========  ==========  ======
-``src_data[0]``    in     257.2        273.4       +16.2   20.0         24.5        +4.4
-``base_data[0]``   in     332.1        349.1       +17.0   30.6         35.2        +4.6
-``rec_ready``      in     58.0         83.5        +25.4   24.8         29.9        +5.1
-``coef_ready``     in     24.6         55.9        +31.3   30.6         35.8        +5.2
-``rec_data[0]``    out    323.8        330.1       +6.3    45.3         57.6        +12.4
-``coef_data[0]``   out    424.0        430.6       +6.6    41.9         54.0        +12.2
-``apb_pwdata[0]``  in     4560.0       4566.6      +6.6    20.8         28.1        +7.3
-``apb_prdata[0]``  out    4576.1       4587.7      +11.6   48.3         50.6        +2.2
+``src_data[0]``    in     264.8        279.2       +14.5   16.7         21.7        +5.0
+``base_data[0]``   in     350.2        364.8       +14.6   21.6         26.7        +5.1
+``rec_ready``      in     79.4         104.4       +25.0   25.9         30.7        +4.8
+``coef_ready``     in     28.6         60.7        +32.1   20.3         24.7        +4.4
+``rec_data[0]``    out    328.2        334.5       +6.3    41.6         54.0        +12.4
+``coef_data[0]``   out    418.6        425.2       +6.6    42.8         55.2        +12.4
+``apb_pwdata[0]``  in     4521.7       4542.2      +20.4   13.7         26.3        +12.6
+``apb_prdata[0]``  out    4587.9       4591.6      +3.8    43.0         47.9        +4.9
 =================  =====  ===========  ==========  ======  ===========  ==========  ======
 
-The models read better at every port, by up to 31 ps of setup and 12 ps of
+The models read better at every port, by up to 32 ps of setup and 13 ps of
 hold. ``write_timing_model`` leaves out the SDC's 5% OCV derates inside the
 block, so an input's setup constraint lacks 5% of its internal path and of
-its register's clock delay. At ``src_data[0]`` that is 5% of 108 ps and of
-214 ps, the 16 ps of the table. The loss is largest at ``coef_ready`` and
-``rec_ready``, whose paths are the longest, since they fan out to wide load
-enables. Each output has
-one clock-to-output table for early and late arrival, and output hold reads
-about 12 ps better at FF. The constraints are scalars for a sharp input
-edge. The chip must therefore hold the block's ports to the budgets of
-section 7, or keep these margins where it times the block by its models.
+its register's clock delay. At ``src_data[0]`` the 14.5 ps of the table is
+5% of about 290 ps, those two delays together. The loss is largest at
+``coef_ready`` and ``rec_ready``, whose paths are the longest, since they
+fan out to wide load enables. At ``apb_pwdata[0]`` the loss is 20.4 ps of
+setup and 12.6 ps of hold, because the chain at the ``pclk`` root gives its
+register a clock delay of about 300 ps at SS and 180 ps at FF. Each output
+has one clock-to-output table for early and late arrival, and the hold of
+the ``core_clk`` outputs reads about 12 ps better at FF. The constraints
+are scalars for a sharp input edge. The chip must therefore hold the
+block's ports to the budgets of section 7, or keep these margins where it
+times the block by its models.
 
 12 Estimates
 ============
 
 The ASAP7 SRAM views (fakeregfile_128x64 and fakeram7_64x256) have typical
 timing only, so every path inside the block that starts or ends at an SRAM
-was signed off with 10% derates and is an estimate. No port path of run 06
+was signed off with 10% derates and is an estimate. No port path of run 07
 starts or ends at an SRAM (0 of 366 signal ports, searched by
 ``make handoff``), so the timing models' arcs do not rest on those views.
 The IR drop and the power of section 4 rest on the SRAM power assumed by
