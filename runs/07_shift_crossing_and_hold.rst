@@ -92,6 +92,21 @@ routing overflow                     0             0
 wirelength                           475,891 um    489,200 um
 ===================================  ============  ============
 
+On the final layouts, ``make scan-hold-report`` gave the clock skew at FF
+between chain neighbours (capture minus launch, from the extracted layout)
+that is given in the following table.
+
+==============================  ==================  ==================
+Neighbours                      Run 06              Run 07
+==============================  ==================  ==================
+on one leaf, hops               2,241               7,167
+on one leaf, skew               -1.2 to +1.8 ps     -5.1 to +5.1 ps
+on two leaves, hops             7,133               2,207
+on two leaves, skew             -27.4 to +27.6 ps   -30.0 to +32.6 ps
+on two leaves, 95% within       16.1 ps             17.0 ps
+hold cells, final layout        10,938              1,954
+==============================  ==================  ==================
+
 4 Routing, ECO and sign-off
 ===========================
 
