@@ -168,8 +168,11 @@ last ``pclk`` flop to ``scan_lockup_11_1``      4,654      56.2       4,659     
 The worst hold in both modes, +0.7 ps at FF, is a scan hop between two
 leaves whose clock arrivals differ by 43 ps (``u_dct_row`` into
 ``u_transpose_inv``), whose routed parasitics took away the 10 ps that
-hold repair left at global routing. The flow's own timing of the extracted
-layout gives the same figure as sign-off, so the ECO stage sees it.
+hold repair left at global routing. The gap between the estimate at global
+routing and sign-off is thus 9.3 ps on this hop, against the 7 ps of run 06
+from which the margins were set, and the 10 ps margins are just enough. The
+flow's own timing of the extracted layout gives the same figure as
+sign-off, so the ECO stage sees it.
 
 The clean-checkout ``make signoff`` took 1 h 13 min 47 s up to the stopped
 ECO stage, with 11.5 GB as the largest resident set.
