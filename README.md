@@ -106,8 +106,8 @@ Open, and weaknesses found:
   control's queue and the tile-start condition in the quantizer differ only
   while `scan_en` holds the clock gates open. The clock gate's test enable
   differs only in shift mode, and the same fault in the netlist fails the
-  scan shift simulation (`make scan-shift-gate-selftest`), which has been
-  run on the scan-stitched netlist of placement only.
+  scan shift simulation (`make scan-shift-gate-selftest`, run on the final
+  netlist of run 07).
 - By the same cycle count as the rate-control survivor, the second entry
   of the rate control's two-entry committed-tile queue is never used. The
   RTL is frozen and was left as it is.
