@@ -15,7 +15,10 @@ copies, one for each encode channel. Both copies are the same GDS,
 abstract and timing models, and each has its own clocks, resets, supply
 straps, scan ports and reserved M7 channel. Every figure in these notes
 comes from the final layout of run 07 and its full sign-off run, unless it
-names another run.
+names another run. Release 1.0 (commit 2f77a14, tag ``v1.0``) is that
+layout: runs 08 and 09 rebuilt it from clean checkouts of the commit with
+the same final database (SHA-256 ``38d152dc0e949707...``) and the same
+sign-off figures, and gave SIGNOFF PASS with ``--release``.
 
 Both copies are placed in R0. The outline is not a whole number of M5 or
 M7 pitches, so in a mirrored or rotated orientation the pins and the tracks

@@ -26,6 +26,10 @@ Run   Subject                    Stage       WNS       TNS     Hold    Overflow 
                                  extracted                     at FF
 07    shift crossing timed,      routed,     +2.9      0       +0.7    0         0      9,416
       hold repair rebuilt        extracted                     at FF
+08    release build and          routed,     +2.9      0       +0.7    0         0      9,416
+      hand-off, commit 2f77a14   extracted                     at FF
+09    release run, commit        routed,     +2.9      0       +0.7    0         0      9,416
+      2f77a14                    extracted                     at FF
 ====  =========================  ==========  ========  ======  ======  ========  =====  =========
 
 Run 01's area is the synthesized area with the macros. Run 02's area is

@@ -11,7 +11,7 @@ cycle, set from the first synthesis, so a tile takes 32 cycles.
 
 ![Final routed layout](doc/layout.png)
 
-The picture shows the final routed layout of run 07: standard
+The picture shows the final routed layout of release 1.0 (run 09): standard
 cells coloured by the unit that holds them (legend on the right, units in
 data-flow order from west to east), clock, repair and tap cells of the top
 level in light grey, the SRAM macros in dark grey with their hatched
@@ -20,37 +20,42 @@ block signal wire on M7 in black. No block wire lies in the channel.
 
 ## Targets and results
 
-The figures below come from run 07: a clean-checkout `make signoff` of
-commit d34fa78, whose ECO stage was mended by commit 02405e2 and run
-again in the same checkout (runs/07). That sign-off run failed only the
-rebuilt check, because the committed timing models were still those of
-run 06; they have since been rebuilt from run 07's layout (commit
-2f77a14). Every own check passed. A clean `make signoff RELEASE=1` of
-commit 2f77a14 has not finished yet, so the block is not yet signed off.
+Release 1.0 is commit 2f77a14, tagged `v1.0`. The figures below come
+from run 09: one `make signoff THREADS=8 RECORD=1` of that commit in a
+clean checkout, with `build/` an empty link to a cache folder and an empty
+home folder. It built the layout from synthesis, gave SIGNOFF PASS and
+passed every own check in 2 h 10 min 20 s on 8 threads, with 11.3 GB as the largest
+resident set, and the record that it wrote equals the committed
+`runs/signoff.csv`. In the same checkout, `signoff run
+signoff/tundra_elenc.toml --release` (`make signoff-full RELEASE=1`) then
+gave SIGNOFF PASS with nothing open. Run 08 built the same layout, byte for
+byte, from two other clean checkouts of the commit, one of them by `make
+handoff` in 2 h 18 min (runs/08 and runs/09). Later commits change only
+records and documents.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 07 |
-| Throughput, sustained, all levels nonzero | one tile per 32 cycles at LANES = 2 | 32 cycles per tile | 07, bench run `workload` |
-| Latency, first input to first reconstructed sample | five tile periods, 160 cycles at LANES = 2 | 105 cycles | 07, bench run `workload` |
-| Coverage, all runs | 90% of lines and branches | 100% and 100%, 3 exclusions with reasons | 07 |
-| Mutants | 85% of 30 and 70% of 20 | 28 of 30 and 18 of 20 | 07 |
-| Cell count (estimate) | about 49,000 | 60,763 synthesized, 63,380 placed with scan, clock and hold cells | 07 |
-| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 25,726 um2 | 196.452 x 130.950 um (25,725 um2), 52.4% placed | 07 |
-| Setup at SS, routed, extracted | >= 0 in both modes | +2.9 ps (`func`), +796 ps (`shift`) | 07 |
-| Hold at SS, TT and FF, routed, extracted | >= 0 in both modes | +0.7 ps at FF, in `func` and `shift` | 07 |
-| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.267 ns at SS | 07 |
-| Clock pin slew at TT | 60 ps | 36.2 ps, none over | 07 |
-| Port registers' clock skew | 47 ps | 15.2 ps | 07 |
-| SLVT share | at most 32% | 13.7% | 07, `make vt-share` |
-| Routing | no overflow, no violation | 0 overflow, 0 violations, no open or short | 07 |
-| No block routing on the reserved M7 tracks | none | none of 2,014 M7 shapes lies in the channel | 07, `make check-m7-channel` |
-| LVS (metal traced to every pin) | pass | pass | 07 |
-| Static IR drop | at most 3% per rail | 1.18% VDD, 0.91% VSS | 07 |
-| DRC | no class of error beyond a stock block's | 0 judged markers | 07 |
-| Power, workload at TT | reported | 74.7 mW (54.1 mW in the SRAMs) | 07 |
-| Hand-off views | equal to the rebuilt ones | rebuilt from run 07's layout and committed | 07 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL on `rebuilt` alone (views of run 06 then); release run not finished | 07 |
+| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 09 |
+| Throughput, sustained, all levels nonzero | one tile per 32 cycles at LANES = 2 | 32 cycles per tile | 09, bench run `workload` |
+| Latency, first input to first reconstructed sample | five tile periods, 160 cycles at LANES = 2 | 105 cycles | 09, bench run `workload` |
+| Coverage, all runs | 90% of lines and branches | 100% and 100%, 3 exclusions with reasons | 09 |
+| Mutants | 85% of 30 and 70% of 20 | 28 of 30 and 18 of 20 | 09 |
+| Cell count (estimate) | about 49,000 | 60,763 synthesized, 63,380 placed with scan, clock and hold cells | 09 |
+| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 25,726 um2 | 196.452 x 130.950 um (25,725 um2), 52.4% placed | 09 |
+| Setup at SS, routed, extracted | >= 0 in both modes | +2.9 ps (`func`), +796 ps (`shift`) | 09 |
+| Hold at SS, TT and FF, routed, extracted | >= 0 in both modes | +0.7 ps at FF, in `func` and `shift` | 09 |
+| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.267 ns at SS | 09 |
+| Clock pin slew at TT | 60 ps | 36.2 ps, none over | 09 |
+| Port registers' clock skew | 47 ps | 15.2 ps | 09 |
+| SLVT share | at most 32% | 13.7% | 09, `make vt-share` |
+| Routing | no overflow, no violation | 0 overflow, 0 violations, no open or short | 09 |
+| No block routing on the reserved M7 tracks | none | none of 2,014 M7 shapes lies in the channel | 09, `make check-m7-channel` |
+| LVS (metal traced to every pin) | pass | pass | 09 |
+| Static IR drop | at most 3% per rail | 1.18% VDD, 0.91% VSS | 09 |
+| DRC | no class of error beyond a stock block's | 0 judged markers | 09 |
+| Power, workload at TT | reported | 74.7 mW (54.1 mW in the SRAMs) | 09 |
+| Hand-off views | equal to the rebuilt ones | equal (`rebuilt` check); `make handoff` from a clean checkout in 2 h 18 min (run 08) | 09 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 09 |
 
 ## Status
 
@@ -79,15 +84,17 @@ Closed:
   the SDC of both modes, the chain order and the sign-off excerpts. The
   abstract and the models are committed in `views/`, and sign-off's rebuilt
   check holds them to the build.
-- Own checks on run 07's layout pass (scan shift through 16
+- Sign-off: SIGNOFF PASS of `signoff run signoff/tundra_elenc.toml
+  --release` at the one level, `tundra_elenc`, both modes at SS, TT and FF,
+  from one clean `make signoff` of commit 2f77a14 (release 1.0, tag
+  `v1.0`), with nothing in `signoff/pending`.
+- Own checks on run 09's layout pass (scan shift through 16
   chains of 587 flip-flops, four-state on both netlists, SLVT share,
   clocks, utilization and insertion delay, M7 channel), and each fails on a
   bad input (`make own-checks-selftest`, `make check-m7-selftest`).
 
 Open, and weaknesses found:
 
-- SIGNOFF PASS from one clean `make signoff` of the final commit: the
-  release run of commit 2f77a14 is not finished.
 - Hold at FF has 0.7 ps to spare, on one scan hop between two leaves of
   different latency (`u_dct_row` to `u_transpose_inv`). The flow's own
   timing of the extracted layout gives the same figure as sign-off.
@@ -144,7 +151,7 @@ minutes. Other targets:
 | `make vectors` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make coverage` | the bench with coverage |
 | `make rebuild` | synthesis to GDS on 8 threads, about 90 minutes |
-| `make signoff` | `rebuild`, the hand-off views, the full sign-off run, the own checks, the sign-off excerpts and the hold report, with time and peak memory; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` judges the release bars; about 2 hours 10 minutes |
+| `make signoff` | `rebuild`, the hand-off views, the full sign-off run, the own checks, the sign-off excerpts and the hold report, with time and peak memory; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` judges the release bars (the command takes them only in separate runs); about 2 hours 10 minutes |
 | `make handoff-views` | GDS, abstract, Liberty at SS and FF, netlist, SPEF, SDC and chain order in `build/handoff` |
 | `make handoff` | the layout and the full sign-off run where they are missing, `handoff-views`, the sign-off verdict and excerpts, and the models' slack against sign-off's |
 | `make views-update` | `handoff-views`, then the abstract and the models copied to `views/` |
