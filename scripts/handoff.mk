@@ -29,12 +29,30 @@ handoff-inputs: $(if $(filter command line,$(origin RESULTS)),,$(GDS))
 	  test -f $$file || { echo "hand-off: missing $$file"; exit 1; }; \
 	done
 
+# Each timing model is written without the derates, timed against the
+# layout at every signal port, and given the port's margin: setup at SS,
+# hold at FF.
+COMPARE_WORK     = $(HANDOFF_WORK)/compare
+COMPARE_RUN      = COMPARE_WORK=$(COMPARE_WORK) COMPARE_RESULTS=$(RESULTS)
+STA              = sta -exit -no_init -no_splash
+
 handoff-views: handoff-inputs
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK) $(LOGS)
 	HANDOFF_VIEW=lef  $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_lef.log
-	HANDOFF_VIEW=slow $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_ss.log
-	HANDOFF_VIEW=fast $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_ff.log
+	for corner in slow:ss fast:ff; do \
+	  IFS=: read corner tag <<< "$$corner"; \
+	  HANDOFF_VIEW=$$corner $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_$$tag.log; \
+	  $(COMPARE_RUN) COMPARE_STEP=block COMPARE_CORNER=$$corner \
+	    $(OPENROAD) scripts/compare_views.tcl > $(LOGS)/7_compare_block_$$tag.log 2>&1 || \
+	    { tail -5 $(LOGS)/7_compare_block_$$tag.log; exit 1; }; \
+	  $(COMPARE_RUN) COMPARE_STEP=model COMPARE_CORNER=$$corner \
+	    COMPARE_MODEL=$(HANDOFF_WORK)/tundra_elenc_$${tag}_plain.lib COMPARE_MARGINS=$(COMPARE_WORK)/margins_$$tag.txt \
+	    $(STA) scripts/compare_views.tcl > $(LOGS)/7_margins_$$tag.log 2>&1 || \
+	    { tail -5 $(LOGS)/7_margins_$$tag.log; exit 1; }; \
+	  python3 scripts/model_margins.py $(HANDOFF_WORK)/tundra_elenc_$${tag}_plain.lib \
+	    $(COMPARE_WORK)/margins_$$tag.txt $(HANDOFF)/tundra_elenc_$$tag.lib; \
+	done
 	cp $(GDS) $(HANDOFF)/tundra_elenc.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/tundra_elenc.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/tundra_elenc_ss.spef
@@ -60,28 +78,37 @@ handoff-reports: handoff-signoff-run
 # ----------------------------------------------------------------------
 # timing models against sign-off
 # ----------------------------------------------------------------------
-# Slack at a few ports from the Liberty models against sign-off's own,
-# setup at SS and hold at FF.
-COMPARE_PORTS    = src_data[0] base_data[0] rec_ready coef_ready \
-                   rec_data[0] coef_data[0] apb_pwdata[0] apb_prdata[0]
-COMPARE_WORK     = $(HANDOFF_WORK)/compare
-COMPARE_RUN      = COMPARE_WORK=$(COMPARE_WORK) COMPARE_PORTS="$(COMPARE_PORTS)" COMPARE_RESULTS=$(RESULTS)
+# Slack at every signal port from the Liberty models against sign-off's
+# own, setup at SS and hold at FF. It fails where a model reads better
+# by more than 1 ps, and must fail on the models without margins.
+COMPARE_SIGNOFF  = COMPARE_SIGNOFF=$(HANDOFF_SIGNOFF)/timing/func/$$upper/sta.tsv
 
-.PHONY: handoff-compare
+.PHONY: handoff-compare handoff-compare-selftest
 handoff-compare: handoff-signoff-run
 	mkdir -p $(HANDOFF)/signoff
+	failed=0; \
 	for corner in slow:ss:SS fast:ff:FF; do \
 	  IFS=: read corner tag upper <<< "$$corner"; \
-	  $(COMPARE_RUN) COMPARE_STEP=block COMPARE_CORNER=$$corner \
-	    $(OPENROAD) scripts/compare_views.tcl > $(LOGS)/7_compare_block_$$tag.log 2>&1 || \
-	    { tail -5 $(LOGS)/7_compare_block_$$tag.log; exit 1; }; \
+	  test -f $(COMPARE_WORK)/block_$$tag.txt || { echo "no block timing of $$tag, run make handoff-views"; exit 1; }; \
 	  $(COMPARE_RUN) COMPARE_STEP=model COMPARE_CORNER=$$corner COMPARE_MODEL=$(HANDOFF)/tundra_elenc_$$tag.lib \
-	    COMPARE_SIGNOFF=$(HANDOFF_SIGNOFF)/timing/func/$$upper/sta.tsv \
-	    sta -exit -no_init -no_splash scripts/compare_views.tcl > $(COMPARE_WORK)/model_$$tag.txt 2>&1 || \
-	    { cat $(COMPARE_WORK)/model_$$tag.txt; exit 1; }; \
+	    $(COMPARE_SIGNOFF) $(STA) scripts/compare_views.tcl > $(COMPARE_WORK)/model_$$tag.txt 2>&1 || failed=1; \
+	  grep -q '^PASS views_' $(COMPARE_WORK)/model_$$tag.txt || failed=1; \
+	done; \
+	cat $(COMPARE_WORK)/model_ss.txt $(COMPARE_WORK)/model_ff.txt > $(HANDOFF)/signoff/views_against_signoff.txt; \
+	grep -E '^(PASS|FAIL|worst|median|ports|inputs|signal)' $(HANDOFF)/signoff/views_against_signoff.txt; \
+	exit $$failed
+
+handoff-compare-selftest: handoff-signoff-run
+	for corner in slow:ss:SS fast:ff:FF; do \
+	  IFS=: read corner tag upper <<< "$$corner"; \
+	  if $(COMPARE_RUN) COMPARE_STEP=model COMPARE_CORNER=$$corner \
+	       COMPARE_MODEL=$(HANDOFF_WORK)/tundra_elenc_$${tag}_plain.lib \
+	       $(COMPARE_SIGNOFF) $(STA) scripts/compare_views.tcl > $(COMPARE_WORK)/selftest_$$tag.txt 2>&1; then \
+	    echo "the comparison passed the $$tag model without margins"; exit 1; \
+	  fi; \
+	  grep '^FAIL views_' $(COMPARE_WORK)/selftest_$$tag.txt | cut -c1-160; \
 	done
-	cat $(COMPARE_WORK)/model_ss.txt $(COMPARE_WORK)/model_ff.txt > $(HANDOFF)/signoff/views_against_signoff.txt
-	cat $(HANDOFF)/signoff/views_against_signoff.txt
+	echo "the comparison rejected both models without margins"
 
 # ----------------------------------------------------------------------
 # hand-off
@@ -92,6 +119,7 @@ handoff: handoff-inputs handoff-signoff-run
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-reports
 	$(MAKE) --no-print-directory handoff-compare
+	$(MAKE) --no-print-directory handoff-compare-selftest
 
 # ----------------------------------------------------------------------
 # committed views
