@@ -103,3 +103,78 @@ VIEWS            = tundra_elenc.lef tundra_elenc_ss.lib tundra_elenc_ff.lib
 .PHONY: views-update
 views-update: handoff-views
 	cp $(addprefix $(HANDOFF)/,$(VIEWS)) views/
+
+# ----------------------------------------------------------------------
+# trial chip top
+# ----------------------------------------------------------------------
+# Two copies of the abstract stacked as the chip places them, with the
+# frame-memory bus across both channels, routed from the abstract and the
+# technology LEF alone. The checks read the router's report and log and
+# the routed database, and print one PASS or FAIL line each. The router
+# runs on four threads beside the flow's own runs.
+TRIAL            = $(BUILD)/trial_top
+TRIAL_LEF       ?= $(HANDOFF)/tundra_elenc.lef
+TRIAL_UNCUT_LEF ?= $(HANDOFF_WORK)/tundra_elenc_uncut.lef
+TRIAL_OPENROAD   = openroad -exit -no_init -threads 4
+TRIAL_TAGS       = drc access clearance m7 bus
+
+# trial_route FOLDER, LEF: routes the trial top and keeps the router's
+# own lines in FOLDER/summary.txt
+define trial_route
+rm -rf $(1)
+mkdir -p $(1)
+rc=0; TRIAL_LEF=$(2) TRIAL_DIR=$(1) $(TRIAL_OPENROAD) flow/trial_top.tcl > $(1)/route.log 2>&1 || rc=$$?; \
+awk '/GRT-0018|GRT-0303|#macro(GenAp|ValidPlanarAp|ValidViaAp|NoAp)/ { print; next } \
+     /DRT-0073|[Nn]o access point/ { access++; if (access <= 3) print; next } \
+     /Number of violations/ { violations = $$0 } /DRT-0267/ { time = $$0 } \
+     /^Total wire length =/ { wires = $$0 } /^Total number of vias =/ { vias = $$0 } \
+     END { print violations; print wires; print vias; print time; print "pin access warnings: " access + 0 }' \
+  $(1)/route.log > $(1)/summary.txt; \
+echo "router exit status: $$rc" >> $(1)/summary.txt; \
+cat $(1)/summary.txt
+endef
+
+# trial_check FOLDER, DB: runs the checks and keeps their lines in
+# FOLDER/checks.txt, with a FAIL line for each missing one; true only
+# when every check passed
+define trial_check
+rc=0; TRIAL_DB=$(2) TRIAL_DRC=$(1)/drc.rpt TRIAL_LOG=$(1)/route.log \
+  $(TRIAL_OPENROAD) scripts/check_trial_top.tcl > $(1)/checks.log 2>&1 || rc=$$?; \
+rm -f $(1)/checks.txt; \
+for tag in $(TRIAL_TAGS); do \
+  grep -E "^(PASS|FAIL) $$tag " $(1)/checks.log >> $(1)/checks.txt || \
+    echo "FAIL $$tag no result line, see $(1)/checks.log" >> $(1)/checks.txt; \
+done; \
+cat $(1)/checks.txt; \
+test $$rc -eq 0 && ! grep -q '^FAIL' $(1)/checks.txt
+endef
+
+.PHONY: trial-top trial-top-selftest
+trial-top:
+	test -f $(TRIAL_LEF)
+	$(call trial_route,$(TRIAL)/abstract,$(TRIAL_LEF))
+	$(call trial_check,$(TRIAL)/abstract,$(TRIAL)/abstract/trial_top.odb)
+	grep -q '^router exit status: 0$$' $(TRIAL)/abstract/summary.txt
+
+# The checks must fail on the same top with the uncut abstract, whose
+# pins are out of reach, and on the routed top with one bus net moved
+# off the channel.
+trial-top-selftest:
+	test -f $(TRIAL_UNCUT_LEF)
+	$(call trial_route,$(TRIAL)/uncut,$(TRIAL_UNCUT_LEF))
+	if $(call trial_check,$(TRIAL)/uncut,$(TRIAL)/uncut/trial_top.odb); then \
+	  echo "trial top checks passed the uncut abstract"; exit 1; \
+	fi
+	grep -E '^FAIL (drc|access|clearance) ' $(TRIAL)/uncut/checks.txt
+	test -f $(TRIAL)/abstract/trial_top.odb || $(MAKE) --no-print-directory trial-top
+	rm -rf $(TRIAL)/moved_bus
+	mkdir -p $(TRIAL)/moved_bus
+	TRIAL_DB=$(TRIAL)/abstract/trial_top.odb BROKEN_DB=$(TRIAL)/moved_bus/trial_top.odb \
+	  $(TRIAL_OPENROAD) scripts/break_trial_top.tcl > $(TRIAL)/moved_bus/break.log 2>&1
+	cp $(TRIAL)/abstract/drc.rpt $(TRIAL)/abstract/route.log $(TRIAL)/moved_bus/
+	if $(call trial_check,$(TRIAL)/moved_bus,$(TRIAL)/moved_bus/trial_top.odb); then \
+	  echo "trial top checks passed a bus net off the channel"; exit 1; \
+	fi
+	grep -E '^FAIL m7 ' $(TRIAL)/moved_bus/checks.txt
+	grep -E '^FAIL bus ' $(TRIAL)/moved_bus/checks.txt
+	echo "trial top checks rejected the uncut abstract and the bus net off the channel"
