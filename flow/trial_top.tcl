@@ -204,5 +204,11 @@ if {$replaced != $bus_width} {
 }
 read_guides $folder/route.guide
 
-detailed_route -output_drc $folder/drc.rpt -verbose 1
+# TRIAL_PASSES stops the router after that many passes, which the
+# checks' selftest uses
+set passes {}
+if {[info exists ::env(TRIAL_PASSES)]} {
+  set passes [list -droute_end_iter [expr {$::env(TRIAL_PASSES) - 1}]]
+}
+detailed_route -output_drc $folder/drc.rpt {*}$passes -verbose 1
 write_db $folder/trial_top.odb

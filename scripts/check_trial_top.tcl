@@ -48,6 +48,7 @@ if {![file readable $drc_file]} {
 
 if {[catch {read_db $::env(TRIAL_DB)} message]} {
   verdict 0 access "cannot read $::env(TRIAL_DB): $message"
+  verdict 0 clearance "cannot read $::env(TRIAL_DB)"
   verdict 0 m7 "cannot read $::env(TRIAL_DB)"
   verdict 0 bus "cannot read $::env(TRIAL_DB)"
   exit 1

@@ -118,12 +118,12 @@ TRIAL_UNCUT_LEF ?= $(HANDOFF_WORK)/tundra_elenc_uncut.lef
 TRIAL_OPENROAD   = openroad -exit -no_init -threads 4
 TRIAL_TAGS       = drc access clearance m7 bus
 
-# trial_route FOLDER, LEF: routes the trial top and keeps the router's
-# own lines in FOLDER/summary.txt
+# trial_route FOLDER, LEF, SETTINGS: routes the trial top and keeps the
+# router's own lines in FOLDER/summary.txt
 define trial_route
 rm -rf $(1)
 mkdir -p $(1)
-rc=0; TRIAL_LEF=$(2) TRIAL_DIR=$(1) $(TRIAL_OPENROAD) flow/trial_top.tcl > $(1)/route.log 2>&1 || rc=$$?; \
+rc=0; TRIAL_LEF=$(2) TRIAL_DIR=$(1) $(3) $(TRIAL_OPENROAD) flow/trial_top.tcl > $(1)/route.log 2>&1 || rc=$$?; \
 awk '/GRT-0018|GRT-0303|#macro(GenAp|ValidPlanarAp|ValidViaAp|NoAp)/ { print; next } \
      /DRT-0073|[Nn]o access point/ { access++; if (access <= 3) print; next } \
      /Number of violations/ { violations = $$0 } /DRT-0267/ { time = $$0 } \
@@ -157,8 +157,9 @@ trial-top:
 	grep -q '^router exit status: 0$$' $(TRIAL)/abstract/summary.txt
 
 # The checks must fail on the same top with the uncut abstract, whose
-# pins are out of reach, and on the routed top with one bus net moved
-# off the channel.
+# pins lie under the obstructions, on a route stopped after the router's
+# first pass, and on the routed top with one bus net moved off the
+# channel.
 trial-top-selftest:
 	test -f $(TRIAL_UNCUT_LEF)
 	$(call trial_route,$(TRIAL)/uncut,$(TRIAL_UNCUT_LEF))
@@ -166,6 +167,11 @@ trial-top-selftest:
 	  echo "trial top checks passed the uncut abstract"; exit 1; \
 	fi
 	grep -E '^FAIL (drc|access|clearance) ' $(TRIAL)/uncut/checks.txt
+	$(call trial_route,$(TRIAL)/first_pass,$(TRIAL_LEF),TRIAL_PASSES=1)
+	if $(call trial_check,$(TRIAL)/first_pass,$(TRIAL)/first_pass/trial_top.odb); then \
+	  echo "trial top checks passed a route stopped after its first pass"; exit 1; \
+	fi
+	grep -E '^FAIL drc ' $(TRIAL)/first_pass/checks.txt
 	test -f $(TRIAL)/abstract/trial_top.odb || $(MAKE) --no-print-directory trial-top
 	rm -rf $(TRIAL)/moved_bus
 	mkdir -p $(TRIAL)/moved_bus
@@ -177,4 +183,4 @@ trial-top-selftest:
 	fi
 	grep -E '^FAIL m7 ' $(TRIAL)/moved_bus/checks.txt
 	grep -E '^FAIL bus ' $(TRIAL)/moved_bus/checks.txt
-	echo "trial top checks rejected the uncut abstract and the bus net off the channel"
+	echo "trial top checks rejected the uncut abstract, the first pass and the bus net off the channel"
