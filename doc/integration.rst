@@ -26,15 +26,23 @@ of the reserved channel leave the chip's tracks. In R0 they stay on them
 when the block's origin lies on a multiple of 0.96 um in x (the M5, M7 and
 M9 pitches) and of 2.16 um in y (the M4 pitch and the row). Placed one above
 the other at the same x, the two copies line up their reserved channels,
-so one bus crosses both straight.
+so one bus crosses both straight. The copies are then placed 138.24 um
+apart in y (64 rows of 2.16 um), which leaves a gap of 7.29 um between
+them. The gap carries the lower copy's north pins and the upper copy's
+south pins sideways, 144 wires that M4 and M6 hold in 3.9 um. The trial
+chip top of section 13 was routed with this spacing.
 
 2 Pins
 ======
 
 Signal pins are 24 x 84 nm shapes on the die edge, on M4 on the west and
-east edges and on M5 on the north and south edges. They are grouped on the
-edges as given in the following table, with the span that each group takes
-along its edge.
+east edges and on M5 on the north and south edges. Each pin is reached
+from outside the outline on its own layer. The abstract opens M4 and M5
+for 72 nm around each pin, the spacing that the ASAP7 technology LEF asks
+of wide metal (it sets ``USEMINSPACING OBS OFF``, so an obstruction counts
+as wide), but keeps the block's own wires and vias in that area
+obstructed. The pins are grouped on the edges as given in the following
+table, with the span that each group takes along its edge.
 
 ==========================================  ======  =====  =====  ==================
 Ports                                       Edge    Layer  Pins   Span
@@ -55,14 +63,19 @@ flip-flop.
 =====================
 
 A third of the M7 tracks, one full-height channel from x 65.456 to 130.928
-um, is reserved for the chip's frame-memory bus. It holds 1,023 M7 tracks
+um, is reserved for the chip's frame-memory bus. It spans 1,023 M7 tracks
 (pitch 64 nm, the first at x 65.488 um) and has no block shape on M7, signal
-or supply. The M7 channel check showed this on run 07 (2,014 M7 shapes
+or supply. The first and last of these tracks lie 16 nm from the abstract's
+M7 obstruction beside the channel, less than the 32 nm spacing of M7, so
+1,021 tracks (x 65.552 to 130.864 um) are usable. The M7 channel check showed this on run 07 (2,014 M7 shapes
 checked, none in the channel). The abstract leaves M7 open over the channel
 and obstructs it elsewhere.
 
 The chip may route vertical M7 wires through the channel, entering and
-leaving at the north and south edges. M6 below and M8 above are obstructed
+leaving at the north and south edges. OpenROAD's global router gives no M7
+capacity over a block whose M6 is obstructed, and sends such a bus round
+the blocks. The bus must therefore be pre-routed or given straight M7
+route guides in the channel, as the trial chip top of section 13 does. M6 below and M8 above are obstructed
 over the whole outline, so a wire in the channel can make no via inside the
 block. Block signals and the doubled M6 supply straps run below the
 channel and the M8 supply straps above it. The bus couples to them, which
@@ -235,7 +248,8 @@ input. ``scan_en`` also enables every clock gate. Outside test mode every
 
 ``make handoff-views`` writes the views to ``build/handoff`` from the
 routed, extracted final database, and ``make handoff`` adds the sign-off
-excerpts and the comparison of section 11 from the full sign-off run. The
+excerpts, the comparison of section 11 from the full sign-off run and
+the trial chip top of section 13. The
 abstract and both timing models are also committed in ``views/``, and
 sign-off checks that they equal the ones built. The views are listed in
 the following table.
@@ -246,7 +260,8 @@ File                                Content
 ``tundra_elenc.gds``                layout; the SRAM macros are instances with
                                     no layout of their own
 ``tundra_elenc.lef``                abstract: pins, supply pins on M9, M1 to M8
-                                    obstructed except M7 over the channel
+                                    obstructed except M7 over the channel and
+                                    M4 and M5 at the signal pins (section 2)
 ``tundra_elenc_ss.lib``             timing model, SS, 0.63 V, 100 C, ``func``
 ``tundra_elenc_ff.lib``             timing model, FF, 0.77 V, 0 C, ``func``
 ``tundra_elenc.v``                  netlist, fillers removed
@@ -263,48 +278,91 @@ ASAP7 has one set of RC rules, so both SPEF files hold the same extraction.
 Each timing model was written in an OpenROAD session with its corner alone,
 from the functional SDC with its ``set_driving_cell`` left out, because
 ``write_timing_model`` would count the driver into every arc, the clock
-port's too. The SDC files source the sign-off command's ``sdc.tcl`` for the
+port's too, and was then given the port margins of section 11. The SDC files source the sign-off command's ``sdc.tcl`` for the
 mean clock arrival, and are given for the chip's flat timing of the block.
 
 11 Timing models against sign-off
 =================================
 
-``make handoff`` timed a top that holds only the timing model, with the
-functional SDC's drivers, loads, uncertainty and 5% derates and with each
-port's external delay as sign-off applied it, and compared the slack at
-eight ports with sign-off's own report of run 07. A session on the layout
-itself gave sign-off's figure exactly at every port, so the difference is
-what the model leaves out. Sign-off's slack, the model's and their
-difference are given in the following table, in ps, for setup at SS and
-hold at FF. A positive difference means that the model reads better.
+``write_timing_model`` applies none of the SDC's 5% OCV derates inside the
+block, and gives each output one clock-to-output table, from its latest
+path, for early and late arrival alike. A plain model therefore reads
+better than sign-off. ``make handoff-views`` times each plain model in a
+top that holds only the model, with the functional SDC's drivers, loads,
+case analysis, uncertainty and 5% derates and with each port's external
+delay as sign-off applies it, and compares every signal port with a
+session on the layout, setup at SS and hold at FF. Where the plain model
+reads better, the port's arcs take the difference and 0.2 ps more:
 
-=================  =====  ===========  ==========  ======  ===========  ==========  ======
-Port               Dir    SS sign-off  SS model    Diff.   FF sign-off  FF model    Diff.
-=================  =====  ===========  ==========  ======  ===========  ==========  ======
-``src_data[0]``    in     264.8        279.2       +14.5   16.7         21.7        +5.0
-``base_data[0]``   in     350.2        364.8       +14.6   21.6         26.7        +5.1
-``rec_ready``      in     79.4         104.4       +25.0   25.9         30.7        +4.8
-``coef_ready``     in     28.6         60.7        +32.1   20.3         24.7        +4.4
-``rec_data[0]``    out    328.2        334.5       +6.3    41.6         54.0        +12.4
-``coef_data[0]``   out    418.6        425.2       +6.6    42.8         55.2        +12.4
-``apb_pwdata[0]``  in     4521.7       4542.2      +20.4   13.7         26.3        +12.6
-``apb_prdata[0]``  out    4587.9       4591.6      +3.8    43.0         47.9        +4.9
-=================  =====  ===========  ==========  ======  ===========  ==========  ======
+* an input's setup constraints grow in the SS model and its hold
+  constraints in the FF model,
+* an output's clock-to-output tables grow in the SS model and shrink in the
+  FF model, by the difference over the derate (1.05 late, 0.95 early),
+  because the chip's derates scale a model's delay arcs but not its
+  constraints.
 
-The models read better at every port, by up to 32 ps of setup and 13 ps of
-hold. ``write_timing_model`` leaves out the SDC's 5% OCV derates inside the
-block, so an input's setup constraint lacks 5% of its internal path and of
-its register's clock delay. At ``src_data[0]`` the 14.5 ps of the table is
-5% of about 290 ps, those two delays together. The loss is largest at
-``coef_ready`` and ``rec_ready``, whose paths are the longest, since they
-fan out to wide load enables. At ``apb_pwdata[0]`` the loss is 20.4 ps of
-setup and 12.6 ps of hold, because the chain at the ``pclk`` root gives its
-register a clock delay of about 300 ps at SS and 180 ps at FF. Each output
-has one clock-to-output table for early and late arrival, and the hold of
-the ``core_clk`` outputs reads about 12 ps better at FF. The constraints
-are scalars for a sharp input edge. The chip must therefore hold the
-block's ports to the budgets of section 7, or keep these margins where it
-times the block by its models.
+The plain models read better than sign-off by the amounts in the following
+table, in ps, over the 343 signal ports with a setup path and the 341 with
+a hold path in ``func`` mode (the other ports are held by case analysis or
+unused, with no path on the layout and none in the model). The two reset
+inputs are listed apart.
+
+=================  ==========  =========  ========  ========  ========
+Check              Ports       Dir        Least     Median    Most
+=================  ==========  =========  ========  ========  ========
+Setup at SS        178         in         14.4      16.7      32.1
+Setup at SS        163         out        3.2       6.3       6.9
+Hold at FF         178         in         3.8       5.4       13.7
+Hold at FF         163         out        4.5       12.4      128.2
+=================  ==========  =========  ========  ========  ========
+
+An input loses 5% of its internal path and of its register's clock delay,
+most at ``coef_ready`` (32.1 ps) and ``rec_ready`` (25.0 ps), whose paths
+fan out to wide load enables, and at the ``pclk`` inputs, whose registers
+sit behind the root chain of section 5. An output whose earliest path is
+much shorter than its latest reads far better for hold: ``src_ready``
+(128.2 ps), ``base_ready`` (76.2), ``coef_valid`` (59.5), ``rec_valid``
+(37.9) and ``apb_pslverr`` (28.6). Each reset is bounded inside the block
+by a maximum delay of one core period from its arrival, which
+``write_timing_model`` turns into a setup arc against its own clock's
+period, so ``presetn`` read 9,062.5 ps and ``core_rst_n`` 242.8 ps better.
+
+``make handoff-compare`` times the delivered models in the same top and
+holds every port to sign-off's own report. Sign-off's report has the worst
+path of every port, and the layout session gave the same figure at each.
+The result of the run that built the committed views is given in the
+following table.
+
+==========================================  ===========  ===========
+Figure                                      Setup, SS    Hold, FF
+==========================================  ===========  ===========
+Ports compared                              343          341
+Worst difference (model - sign-off)         -0.2 ps      -0.2 ps
+Median pessimism                            0.2 ps       0.2 ps
+Ports more than 20 ps worse than sign-off   none         none
+==========================================  ===========  ===========
+
+The comparison fails where a port reads better than sign-off by more than
+1 ps, and ``make handoff-compare-selftest`` shows that it fails on both
+plain models. The margins hold under the following conditions:
+
+* The chip times the models with 5% derates on cell delays, as the block's
+  sign-off does, and with the clock uncertainty of section 5.
+* The SS model is for setup and the FF model for hold. Because an output
+  has one table, the SS model reads later outputs, so hold at SS is
+  better than the block's, and the FF model reads earlier outputs, so
+  setup at FF reads better by up to the FF margin of the port (135 ps at
+  ``src_ready``).
+* The margins are constants measured with the SDC's BUFx2 drivers and 4 fF
+  loads. Another driver or load changes the share of the derate in the
+  port's first or last stage, by 5% of the change in that stage's delay.
+* The reset arcs hold the bound at the SDC's periods. At another ``pclk``
+  or ``core_clk`` period, ``presetn`` or ``core_rst_n`` needs its setup
+  constraint moved by the change in period, or the chip keeps the bound
+  of section 5 as a maximum delay of its own.
+
+These budgets and the block's sign-off, not the models, are what the block
+guarantees at its ports (section 7).
 
 12 Estimates
 ============

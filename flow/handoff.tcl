@@ -33,8 +33,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # reserved channel, which the chip's frame-memory bus takes, and M9,
 # where the supply pins are the block's only shapes. M4 and M5 are then
 # opened around each signal pin, so that the chip reaches the pin from
-# outside on its own layer. The form before the cut is kept in the work
-# folder.
+# outside on its own layer, but over the block's own metal there, which
+# make handoff-views lists first. The form before the cut is kept in the
+# work folder.
 if {$view eq "lef"} {
   set channel {}
   foreach obstruction [$block getObstructions] {
@@ -90,7 +91,7 @@ if {$view eq "lef"} {
   puts [format "abstract: M7 open over x %.3f to %.3f um" $x0 $x1]
 
   # pin access
-  puts [exec python3 scripts/abstract_access.py $uncut $handoff/tundra_elenc.lef 2>@1]
+  puts [exec python3 scripts/abstract_access.py $uncut $work/edge_shapes.txt $handoff/tundra_elenc.lef 2>@1]
 
   # chain order for the chip's pattern generation
   source flow/scan_trace.tcl

@@ -178,7 +178,33 @@ def rectangles(region):
     return best
 
 
-def cut(obstructions, holes, pins, size):
+def read_metal(path, size, pins, dbu):
+    # The block's own metal near the outline, from scripts/edge_shapes.py.
+    # A pin's own net is left open within the pin's keep-out, where the
+    # chip's wire joins it; the router finds no access to a pin that its
+    # own wire, obstructed, abuts.
+    metal = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle):
+            words = line.split()
+            if len(words) != 7 or words[0] != "shape":
+                fail(f"{path} line {number + 1}: cannot read {line.strip()!r}")
+            layer, net = words[1], words[6]
+            x0, y0, x1, y1 = (int(word) for word in words[2:6])
+            if x0 >= x1 or y0 >= y1 or x0 < 0 or y0 < 0 or x1 > size[0] or y1 > size[1]:
+                fail(f"{path} line {number + 1}: a shape that is empty or outside the outline")
+            shape = kdb.Region(kdb.Box(x0, y0, x1, y1))
+            pin = pins.get(net)
+            if pin is not None and pin["use"] not in SUPPLY_USES and pin["shapes"][0][0] == layer:
+                grow = int(round(KEEPOUT_UM[layer] * dbu))
+                shape -= kdb.Region(kdb.Box(*pin["shapes"][0][1]).enlarged(grow, grow))
+            metal.setdefault(layer, kdb.Region()).insert(shape)
+    if not metal:
+        fail(f"no shapes in {path}")
+    return metal
+
+
+def cut(obstructions, holes, pins, size, metal):
     cut_layers = {}
     for layer, hole in sorted(holes.items()):
         if layer not in obstructions:
@@ -187,7 +213,18 @@ def cut(obstructions, holes, pins, size):
         for box in obstructions[layer]:
             before.insert(kdb.Box(*box))
         before.merge()
-        after = before - hole
+
+        # The keep-outs of neighbouring pins merge, and the block's wires
+        # and vias reach into them. Those of other nets stay obstructed,
+        # so that the chip places nothing on them.
+        pin_region = kdb.Region()
+        for name in sorted(pins):
+            pin = pins[name]
+            if pin["use"] not in SUPPLY_USES and pin["shapes"][0][0] == layer:
+                pin_region.insert(kdb.Box(*pin["shapes"][0][1]))
+        kept = (metal.get(layer, kdb.Region()) & hole) - pin_region
+        after = (before - hole) + kept
+        after.merge()
 
         # Every pin must be open on its own layer, from the edge inwards.
         for name in sorted(pins):
@@ -197,11 +234,13 @@ def cut(obstructions, holes, pins, size):
             if not (after & kdb.Region(kdb.Box(*pin["shapes"][0][1]))).is_empty():
                 fail(f"pin {name} is still under the {layer} obstruction")
 
-        # nothing but the keep-outs is opened
+        # nothing but the keep-outs is opened, and no metal but the pins
         opened = before - after
-        if not (opened - hole).is_empty() or opened.area() != (before & hole).area():
+        if not (opened - hole).is_empty():
             fail(f"{layer}: the cut opens more than the pin keep-outs")
-        cut_layers[layer] = (rectangles(after), before.area() - after.area())
+        if not (opened & metal.get(layer, kdb.Region())).is_empty():
+            fail(f"{layer}: the cut opens block metal of another net than the pin's")
+        cut_layers[layer] = (rectangles(after), before.area() - after.area(), kept.area())
     return cut_layers
 
 
@@ -232,26 +271,28 @@ def write_abstract(lines, obs_lines, cut_layers, dbu, keepout_text):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: abstract_access.py INPUT.lef OUTPUT.lef")
+    if len(sys.argv) != 4:
+        sys.exit("usage: abstract_access.py INPUT.lef EDGE_SHAPES.txt OUTPUT.lef")
     with open(sys.argv[1]) as source:
         lines = source.read().rstrip("\n").split("\n")
 
     dbu, macro, size, pins, obstructions, obs_lines = read_abstract(lines)
+    metal = read_metal(sys.argv[2], size, pins, dbu)
     holes, counts = keepouts(pins, size, dbu)
-    cut_layers = cut(obstructions, holes, pins, size)
+    cut_layers = cut(obstructions, holes, pins, size, metal)
 
-    keepout_text = "# M4 and M5 are open {} um around each signal pin.".format(
+    keepout_text = "# M4 and M5 are open {} um around each signal pin, but over other nets.".format(
         " and ".join(sorted({format_um(int(round(KEEPOUT_UM[layer] * dbu)), dbu) for layer in cut_layers})))
     text = write_abstract(lines, obs_lines, cut_layers, dbu, keepout_text)
-    with open(sys.argv[2], "w") as target:
+    with open(sys.argv[3], "w") as target:
         target.write(text)
 
     for (edge, layer), count in sorted(counts.items()):
         print(f"abstract: {count:4d} pins on the {edge:5s} edge, {layer}")
-    for layer, (boxes, opened) in sorted(cut_layers.items()):
-        print(f"abstract: {layer} obstruction in {len(boxes)} rectangles, {opened / dbu / dbu:.4f} um2 opened")
-    print(f"abstract: {macro} written to {sys.argv[2]}")
+    for layer, (boxes, opened, kept) in sorted(cut_layers.items()):
+        print(f"abstract: {layer} obstruction in {len(boxes)} rectangles, {opened / dbu / dbu:.4f} um2 opened, "
+              f"{kept / dbu / dbu:.4f} um2 of block metal kept obstructed in the keep-outs")
+    print(f"abstract: {macro} written to {sys.argv[3]}")
 
 
 if __name__ == "__main__":

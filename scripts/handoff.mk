@@ -39,6 +39,8 @@ STA              = sta -exit -no_init -no_splash
 handoff-views: handoff-inputs
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK) $(LOGS)
+	EDGE_DB=$(FINAL_DB) EDGE_OUT=$(HANDOFF_WORK)/edge_shapes.txt \
+	  openroad -python -exit scripts/edge_shapes.py 2>&1 | tee $(LOGS)/7_handoff_edge.log
 	HANDOFF_VIEW=lef  $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_lef.log
 	for corner in slow:ss fast:ff; do \
 	  IFS=: read corner tag <<< "$$corner"; \
@@ -113,13 +115,16 @@ handoff-compare-selftest: handoff-signoff-run
 # ----------------------------------------------------------------------
 # hand-off
 # ----------------------------------------------------------------------
-# views, then what needs the sign-off run, which is looked for first
+# views, then what needs the sign-off run, which is looked for first, and
+# the trial chip top
 .PHONY: handoff
 handoff: handoff-inputs handoff-signoff-run
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-reports
 	$(MAKE) --no-print-directory handoff-compare
 	$(MAKE) --no-print-directory handoff-compare-selftest
+	$(MAKE) --no-print-directory trial-top
+	$(MAKE) --no-print-directory trial-top-selftest
 
 # ----------------------------------------------------------------------
 # committed views

@@ -101,11 +101,28 @@ Open, and weaknesses found:
 - Repair after routing that adds cells: both attempts at routing repaired
   nets incrementally failed (runs/05), so design rules and hold keep
   margins before routing and the ECO stage only swaps thresholds.
-- The timing models read up to 31 ps of setup and 12 ps of hold better
-  than sign-off at the ports compared, because `write_timing_model`
-  applies none of the OCV derates (integration notes, section 11). The
-  abstract obstructs M1 to M8 over the whole outline, edge pins included,
-  and pin access from a chip top has not been tried.
+- The comparison of the synthesized netlist with the RTL (sign-off's `rtl`
+  check) is not a full proof: 13 of 29,654 compare points rest on 20,000
+  random cycles in 64 runs, with no difference. They are registers of the
+  inverse column pass, `u_idct_col.g_two.early_carry[0][4]`, `[0][29]`,
+  `[0][37]`, `[0][63]`, `[0][89]`, `[0][94]`, `[0][119]`,
+  `u_idct_col.g_two.early_carry[1][4]`, `[1][29]`, `[1][89]`, `[1][119]`,
+  and `u_idct_col.g_two.early_sum[0][32]` and `early_sum[1][32]`.
+- The timing models hold only the checks they are for: the SS model setup
+  and the FF model hold. Each output has one clock-to-output table, so the
+  FF model reads setup at FF up to 135 ps better than the block
+  (`src_ready`), and the SS model hold at SS better. The margins are
+  constants measured with the SDC's port drivers and loads, and the reset
+  inputs' margins hold at the SDC's clock periods (integration notes,
+  section 11).
+- The trial chip top's detailed router does not enforce obstruction
+  spacing at a block's pins: it routed the old abstract, whose obstruction
+  covers the pins, with no violation, and only the project's clearance
+  check rejects that route. The 72 nm keep-out rests on the technology
+  LEF's wide-metal rule as read here; no DRC deck was run on a chip top
+  merged with the block's GDS. OpenROAD's global router does not use the
+  reserved channel over an obstructed M6, so the trial top guides the bus
+  on M7 by script (integration notes, section 13).
 - The mutant check counts four survivors, because its proof does not decide
   them within its time limit. None changes an output of the RTL while
   `scan_en` is low (`tb/README.rst`, section 4). The pointer test in the
