@@ -376,3 +376,57 @@ The IR drop and the power of section 4 rest on the SRAM power assumed by
 the specification (2 mW for each 128 x 64 and 4 mW for the 64 x 256) and
 are estimates too. The SRAMs have no layout, so DRC and LVS took them as
 their LEF pins.
+
+13 Trial chip top
+=================
+
+``make trial-top`` routes a chip top that holds two copies of the abstract
+as section 1 places them, from the abstract and the ASAP7 technology LEF
+alone. The die is 214.692 x 277.830 um, with ``u_channel0`` at (5.760,
+4.320) um and ``u_channel1`` at (5.760, 142.560) um, both in R0. Every
+signal pin of both copies is joined to a top pin on the same side of the
+die. The west and east pins, the upper copy's north pins and the lower
+copy's south pins lie on a straight line from their block pins. The lower
+copy's north pins run through the gap to the east margin (12.48 um wide)
+and the upper copy's south pins to the west margin (5.76 um). A
+frame-memory bus of 256 nets, on every fourth usable M7 track of the
+channel (x 71.312 to 136.592 um in the top), runs from the north edge to
+the south edge across both copies. Signals route on M2 to M7. Because the
+global router takes the bus round the blocks (section 3), each bus net
+gets one straight M7 guide in the column of its track before detailed
+routing.
+
+The checks of the trial top are given in the following table, with the
+result of run 10.
+
+==========  ================================================  ==========================
+Check       Passes when                                       Run 10
+==========  ================================================  ==========================
+drc         the router's report and its last count show no    0 violations
+            violation
+access      every block pin and top pin is touched by a wire  736 block pins, 1,248 top
+            of its net on its own layer, and the log has no   pins, none missed, no
+            access warning                                    warning
+clearance   no top wire lies closer to a block obstruction    0 wire shapes
+            than its spacing (72 nm on M4 to M7, 18 nm on M2
+            and M3)
+m7          no top wire on M7 lies over a block outside its   286 M7 shapes, 0 outside
+            channel
+bus         every bus net crosses both blocks on M7 inside    256 of 256
+            the channels
+==========  ================================================  ==========================
+
+The detailed router found a planar access point at every one of the 1,392
+block pin accesses (``#macroValidPlanarAp = 1392``, ``#macroNoAp = 0``) and
+finished with ``Number of violations = 0``, 109,627 um of wire and 646
+vias in 6 min 24 s on four threads. ``make trial-top-selftest`` shows that
+the checks fail on three bad inputs. The abstract of release 1.0, whose
+obstruction covers the pins, routes with no violation in the router's
+own count: it puts each access point on the pin's outer edge and runs the
+wire 12 nm into the outline, into the obstruction. The clearance check
+rejects the 736 such wires. A route stopped after the router's first pass
+fails the drc check with 17 violations, and the routed top with one bus
+net moved 20 um west fails the access, clearance, m7 and bus checks.
+
+The trial top judges routing only. No DRC deck was run on the top merged
+with the block's GDS, and the top was not timed.

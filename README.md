@@ -169,8 +169,8 @@ minutes. Other targets:
 | `make coverage` | the bench with coverage |
 | `make rebuild` | synthesis to GDS on 8 threads, about 90 minutes |
 | `make signoff` | `rebuild`, the hand-off views, the full sign-off run, the own checks, the sign-off excerpts and the hold report, with time and peak memory; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` judges the release bars (the command takes them only in separate runs); about 2 hours 10 minutes |
-| `make handoff-views` | GDS, abstract, Liberty at SS and FF, netlist, SPEF, SDC and chain order in `build/handoff` |
-| `make handoff` | the layout and the full sign-off run where they are missing, `handoff-views`, the sign-off verdict and excerpts, and the models' slack against sign-off's |
+| `make handoff-views` | GDS, abstract with the pins open, Liberty at SS and FF with port margins, netlist, SPEF, SDC and chain order in `build/handoff` |
+| `make handoff` | the layout and the full sign-off run where they are missing, `handoff-views`, the sign-off verdict and excerpts, the models' slack against sign-off's at every signal port (`handoff-compare`, and `handoff-compare-selftest` on the models without margins) and the trial chip top (`trial-top`, `trial-top-selftest`) |
 | `make views-update` | `handoff-views`, then the abstract and the models copied to `views/` |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final layout, and their tests on bad inputs |
 | `make scan-hold-report` | hold cells of repair and the clock skew between scan chain neighbours |
