@@ -15,10 +15,13 @@ copies, one for each encode channel. Both copies are the same GDS,
 abstract and timing models, and each has its own clocks, resets, supply
 straps, scan ports and reserved M7 channel. Every figure in these notes
 comes from the final layout of run 07 and its full sign-off run, unless it
-names another run. Release 1.0 (commit 2f77a14, tag ``v1.0``) is that
-layout: runs 08 and 09 rebuilt it from clean checkouts of the commit with
-the same final database (SHA-256 ``38d152dc0e949707...``) and the same
-sign-off figures, and gave SIGNOFF PASS with ``--release``.
+names another run. Release 1.0 (commit 2f77a14) is that layout: runs 08
+and 09 rebuilt it from clean checkouts of the commit with the same final
+database (SHA-256 ``38d152dc0e949707...``) and the same sign-off figures,
+and gave SIGNOFF PASS with ``--release``. Release 1.1 (commit e8ee81f) has
+the same layout and new views: the abstract opens the pins (section 2)
+and the timing models carry port margins (section 11). Runs 10 and 11
+rebuilt the same database.
 
 Both copies are placed in R0. The outline is not a whole number of M5 or
 M7 pitches, so in a mirrored or rotated orientation the pins and the tracks
@@ -65,11 +68,11 @@ flip-flop.
 A third of the M7 tracks, one full-height channel from x 65.456 to 130.928
 um, is reserved for the chip's frame-memory bus. It spans 1,023 M7 tracks
 (pitch 64 nm, the first at x 65.488 um) and has no block shape on M7, signal
-or supply. The first and last of these tracks lie 16 nm from the abstract's
-M7 obstruction beside the channel, less than the 32 nm spacing of M7, so
-1,021 tracks (x 65.552 to 130.864 um) are usable. The M7 channel check showed this on run 07 (2,014 M7 shapes
+or supply. The M7 channel check showed this on run 07 (2,014 M7 shapes
 checked, none in the channel). The abstract leaves M7 open over the channel
-and obstructs it elsewhere.
+and obstructs it elsewhere. The first and last tracks lie 16 nm from the
+abstract's M7 obstruction beside the channel, less than the 32 nm spacing
+of M7, so 1,021 tracks (x 65.552 to 130.864 um) are usable.
 
 The chip may route vertical M7 wires through the channel, entering and
 leaving at the north and south edges. OpenROAD's global router gives no M7
@@ -397,10 +400,10 @@ gets one straight M7 guide in the column of its track before detailed
 routing.
 
 The checks of the trial top are given in the following table, with the
-result of run 10.
+result of run 11 (release 1.1), which equals run 10's.
 
 ==========  ================================================  ==========================
-Check       Passes when                                       Run 10
+Check       Passes when                                       Run 11
 ==========  ================================================  ==========================
 drc         the router's report and its last count show no    0 violations
             violation
@@ -419,7 +422,7 @@ bus         every bus net crosses both blocks on M7 inside    256 of 256
 The detailed router found a planar access point at every one of the 1,392
 block pin accesses (``#macroValidPlanarAp = 1392``, ``#macroNoAp = 0``) and
 finished with ``Number of violations = 0``, 109,627 um of wire and 646
-vias in 6 min 24 s on four threads. ``make trial-top-selftest`` shows that
+vias in 5 min 54 s on four threads. ``make trial-top-selftest`` shows that
 the checks fail on three bad inputs. The abstract of release 1.0, whose
 obstruction covers the pins, routes with no violation in the router's
 own count: it puts each access point on the pin's outer edge and runs the

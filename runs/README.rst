@@ -30,6 +30,10 @@ Run   Subject                    Stage       WNS       TNS     Hold    Overflow 
       hand-off, commit 2f77a14   extracted                     at FF
 09    release run, commit        routed,     +2.9      0       +0.7    0         0      9,416
       2f77a14                    extracted                     at FF
+10    pin access, trial top,     routed,     +2.9      0       +0.7    0         0      9,416
+      model margins              extracted                     at FF
+11    release run of release     routed,     +2.9      0       +0.7    0         0      9,416
+      1.1, commit e8ee81f        extracted                     at FF
 ====  =========================  ==========  ========  ======  ======  ========  =====  =========
 
 Run 01's area is the synthesized area with the macros. Run 02's area is

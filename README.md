@@ -11,51 +11,56 @@ cycle, set from the first synthesis, so a tile takes 32 cycles.
 
 ![Final routed layout](doc/layout.png)
 
-The picture shows the final routed layout of release 1.0 (run 09): standard
-cells coloured by the unit that holds them (legend on the right, units in
-data-flow order from west to east), clock, repair and tap cells of the top
-level in light grey, the SRAM macros in dark grey with their hatched
-keep-outs, the reserved M7 channel outlined and hatched in red, and every
-block signal wire on M7 in black. No block wire lies in the channel.
+The picture shows the final routed layout of releases 1.0 and 1.1 (runs 09
+and 11): standard cells coloured by the unit that holds them (legend on
+the right, units in data-flow order from west to east), clock, repair and
+tap cells of the top level in light grey, the SRAM macros in dark grey
+with their hatched keep-outs, the reserved M7 channel outlined and hatched
+in red, and every block signal wire on M7 in black. No block wire lies in
+the channel.
 
 ## Targets and results
 
-Release 1.0 is commit 2f77a14, tagged `v1.0`. The figures below come
-from run 09: one `make signoff THREADS=8 RECORD=1` of that commit in a
-clean checkout, with `build/` an empty link to a cache folder and an empty
-home folder. It built the layout from synthesis, gave SIGNOFF PASS and
-passed every own check in 2 h 10 min 20 s on 8 threads, with 11.3 GB as the largest
-resident set, and the record that it wrote equals the committed
-`runs/signoff.csv`. In the same checkout, `signoff run
-signoff/tundra_elenc.toml --release` (`make signoff-full RELEASE=1`) then
-gave SIGNOFF PASS with nothing open. Run 08 built the same layout, byte for
-byte, from two other clean checkouts of the commit, one of them by `make
-handoff` in 2 h 18 min (runs/08 and runs/09). Later commits change only
-records and documents.
+Release 1.1 is commit e8ee81f. It has the layout of release 1.0 (commit
+2f77a14) and new hand-off views: an abstract that opens the pins and
+timing models with port margins. The figures below come from run 11: one
+`make signoff THREADS=8 RECORD=1` of commit e8ee81f in a clean checkout,
+with `build/` an empty link to a cache folder and an empty home folder. It
+built the layout from synthesis, gave SIGNOFF PASS and passed every own
+check and the models' comparison in 55 min 53 s on 8 threads, with 11.5 GB
+as the largest resident set. The record that it wrote equals the committed
+`runs/signoff.csv`, and its final database equals release 1.0's byte for
+byte. In the same checkout, `signoff run signoff/tundra_elenc.toml
+--release` (`make signoff-full RELEASE=1`) then gave SIGNOFF PASS with
+nothing open, and `make handoff` routed the trial chip top. Later commits
+change only records and documents. Release 1.0 is built from its own
+commit as before (runs 08 and 09).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 09 |
-| Throughput, sustained, all levels nonzero | one tile per 32 cycles at LANES = 2 | 32 cycles per tile | 09, bench run `workload` |
-| Latency, first input to first reconstructed sample | five tile periods, 160 cycles at LANES = 2 | 105 cycles | 09, bench run `workload` |
-| Coverage, all runs | 90% of lines and branches | 100% and 100%, 3 exclusions with reasons | 09 |
-| Mutants | 85% of 30 and 70% of 20 | 28 of 30 and 18 of 20 | 09 |
-| Cell count (estimate) | about 49,000 | 60,763 synthesized, 63,380 placed with scan, clock and hold cells | 09 |
-| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 25,726 um2 | 196.452 x 130.950 um (25,725 um2), 52.4% placed | 09 |
-| Setup at SS, routed, extracted | >= 0 in both modes | +2.9 ps (`func`), +796 ps (`shift`) | 09 |
-| Hold at SS, TT and FF, routed, extracted | >= 0 in both modes | +0.7 ps at FF, in `func` and `shift` | 09 |
-| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.267 ns at SS | 09 |
-| Clock pin slew at TT | 60 ps | 36.2 ps, none over | 09 |
-| Port registers' clock skew | 47 ps | 15.2 ps | 09 |
-| SLVT share | at most 32% | 13.7% | 09, `make vt-share` |
-| Routing | no overflow, no violation | 0 overflow, 0 violations, no open or short | 09 |
-| No block routing on the reserved M7 tracks | none | none of 2,014 M7 shapes lies in the channel | 09, `make check-m7-channel` |
-| LVS (metal traced to every pin) | pass | pass | 09 |
-| Static IR drop | at most 3% per rail | 1.18% VDD, 0.91% VSS | 09 |
-| DRC | no class of error beyond a stock block's | 0 judged markers | 09 |
-| Power, workload at TT | reported | 74.7 mW (54.1 mW in the SRAMs) | 09 |
-| Hand-off views | equal to the rebuilt ones | equal (`rebuilt` check); `make handoff` from a clean checkout in 2 h 18 min (run 08) | 09 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 09 |
+| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 11 |
+| Throughput, sustained, all levels nonzero | one tile per 32 cycles at LANES = 2 | 32 cycles per tile | 11, bench run `workload` |
+| Latency, first input to first reconstructed sample | five tile periods, 160 cycles at LANES = 2 | 105 cycles | 11, bench run `workload` |
+| Coverage, all runs | 90% of lines and branches | 100% and 100%, 3 exclusions with reasons | 11 |
+| Mutants | 85% of 30 and 70% of 20 | 28 of 30 and 18 of 20 | 11 |
+| Cell count (estimate) | about 49,000 | 60,763 synthesized, 63,380 placed with scan, clock and hold cells | 11 |
+| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 25,726 um2 | 196.452 x 130.950 um (25,725 um2), 52.4% placed | 11 |
+| Setup at SS, routed, extracted | >= 0 in both modes | +2.9 ps (`func`), +796 ps (`shift`) | 11 |
+| Hold at SS, TT and FF, routed, extracted | >= 0 in both modes | +0.7 ps at FF, in `func` and `shift` | 11 |
+| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.267 ns at SS | 11 |
+| Clock pin slew at TT | 60 ps | 36.2 ps, none over | 11 |
+| Port registers' clock skew | 47 ps | 15.2 ps | 11 |
+| SLVT share | at most 32% | 13.7% | 11, `make vt-share` |
+| Routing | no overflow, no violation | 0 overflow, 0 violations, no open or short | 11 |
+| No block routing on the reserved M7 tracks | none | none of 2,014 M7 shapes lies in the channel | 11, `make check-m7-channel` |
+| LVS (metal traced to every pin) | pass | pass | 11 |
+| Static IR drop | at most 3% per rail | 1.18% VDD, 0.91% VSS | 11 |
+| DRC | no class of error beyond a stock block's | 0 judged markers | 11 |
+| Power, workload at TT | reported | 74.7 mW (54.1 mW in the SRAMs) | 11 |
+| Hand-off views | equal to the rebuilt ones | equal (`rebuilt` check) | 11 |
+| Timing models against sign-off, every signal port | no port better by more than 1 ps | worst -0.2 ps, median 0.2 ps pessimistic, setup at SS (343 ports) and hold at FF (341) | 11, `make handoff-compare` |
+| Trial chip top of two copies, routed from the abstract | no violation, every pin reached, M7 only in the channels | 0 violations, 1,984 pins reached, 256 of 256 bus wires in the channels | 11, `make trial-top` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 11 |
 
 ## Status
 
@@ -80,15 +85,19 @@ Closed:
   the extracted layout, fill and GDS. Each stage is redone only when the
   content of its inputs changes.
 - Hand-off (`make handoff`): GDS, the abstract with M7 open over the
-  reserved channel, Liberty models at SS and FF, netlist, SPEF at SS and FF,
-  the SDC of both modes, the chain order and the sign-off excerpts. The
+  reserved channel and M4 and M5 open around each signal pin, Liberty
+  models at SS and FF with port margins, netlist, SPEF at SS and FF, the
+  SDC of both modes, the chain order and the sign-off excerpts. The
   abstract and the models are committed in `views/`, and sign-off's rebuilt
-  check holds them to the build.
+  check holds them to the build. Every signal port of the models is held
+  to sign-off's slack, and a trial chip top of two copies with an M7 bus
+  through both channels is routed from the abstract (integration notes,
+  sections 11 and 13).
 - Sign-off: SIGNOFF PASS of `signoff run signoff/tundra_elenc.toml
   --release` at the one level, `tundra_elenc`, both modes at SS, TT and FF,
-  from one clean `make signoff` of commit 2f77a14 (release 1.0, tag
-  `v1.0`), with nothing in `signoff/pending`.
-- Own checks on run 09's layout pass (scan shift through 16
+  from one clean `make signoff` of commit e8ee81f (release 1.1), with
+  nothing in `signoff/pending`.
+- Own checks on run 11's layout pass (scan shift through 16
   chains of 587 flip-flops, four-state on both netlists, SLVT share,
   clocks, utilization and insertion delay, M7 channel), and each fails on a
   bad input (`make own-checks-selftest`, `make check-m7-selftest`).
@@ -142,8 +151,8 @@ Open, and weaknesses found:
 
 The project needs the machine's `signoff` command (the sign-off), and
 OpenROAD-flow-scripts with OpenROAD, Yosys with `read_slang`, Verilator 5,
-Icarus Verilog, KLayout, Python 3 with pytest, GNU make, GNU time and
-`jq`. The ASAP7 platform of the flow is used where it lies; no kit file is
+Icarus Verilog, KLayout, Python 3 with pytest and KLayout's `klayout`
+module, GNU make, GNU time and `jq`. The ASAP7 platform of the flow is used where it lies; no kit file is
 copied into this repository.
 
 ## Running
@@ -167,8 +176,8 @@ minutes. Other targets:
 | `make mutants` | the same with the mutant analysis |
 | `make vectors` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make coverage` | the bench with coverage |
-| `make rebuild` | synthesis to GDS on 8 threads, about 90 minutes |
-| `make signoff` | `rebuild`, the hand-off views, the full sign-off run, the own checks, the sign-off excerpts and the hold report, with time and peak memory; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` judges the release bars (the command takes them only in separate runs); about 2 hours 10 minutes |
+| `make rebuild` | synthesis to GDS on 8 threads, 31 minutes in run 11 (95 in run 09, on a slower machine) |
+| `make signoff` | `rebuild`, the hand-off views, the full sign-off run, the own checks, the sign-off excerpts and the hold report, with time and peak memory; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` judges the release bars (the command takes them only in separate runs); 56 minutes in run 11 (2 hours 10 minutes in run 09) |
 | `make handoff-views` | GDS, abstract with the pins open, Liberty at SS and FF with port margins, netlist, SPEF, SDC and chain order in `build/handoff` |
 | `make handoff` | the layout and the full sign-off run where they are missing, `handoff-views`, the sign-off verdict and excerpts, the models' slack against sign-off's at every signal port (`handoff-compare`, and `handoff-compare-selftest` on the models without margins) and the trial chip top (`trial-top`, `trial-top-selftest`) |
 | `make views-update` | `handoff-views`, then the abstract and the models copied to `views/` |
