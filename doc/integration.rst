@@ -333,8 +333,8 @@ period, so ``presetn`` read 9,062.5 ps and ``core_rst_n`` 242.8 ps better.
 ``make handoff-compare`` times the delivered models in the same top and
 holds every port to sign-off's own report. Sign-off's report has the worst
 path of every port, and the layout session gave the same figure at each.
-The result of the run that built the committed views is given in the
-following table.
+The result of runs 10 and 11, which built the committed views, is given in
+the following table.
 
 ==========================================  ===========  ===========
 Figure                                      Setup, SS    Hold, FF
@@ -352,10 +352,10 @@ plain models. The margins hold under the following conditions:
 * The chip times the models with 5% derates on cell delays, as the block's
   sign-off does, and with the clock uncertainty of section 5.
 * The SS model is for setup and the FF model for hold. Because an output
-  has one table, the SS model reads later outputs, so hold at SS is
-  better than the block's, and the FF model reads earlier outputs, so
-  setup at FF reads better by up to the FF margin of the port (135 ps at
-  ``src_ready``).
+  has one table, its arrival in the SS model is the latest path's, so hold
+  at SS reads better than the block's, and in the FF model it is moved
+  early, so setup at FF reads better by up to the port's FF margin (135 ps
+  at ``src_ready``).
 * The margins are constants measured with the SDC's BUFx2 drivers and 4 fF
   loads. Another driver or load changes the share of the derate in the
   port's first or last stage, by 5% of the change in that stage's delay.
@@ -364,8 +364,8 @@ plain models. The margins hold under the following conditions:
   constraint moved by the change in period, or the chip keeps the bound
   of section 5 as a maximum delay of its own.
 
-These budgets and the block's sign-off, not the models, are what the block
-guarantees at its ports (section 7).
+The port budgets of section 7 and the block's sign-off, not the models,
+are what the block guarantees at its ports.
 
 12 Estimates
 ============
@@ -417,6 +417,9 @@ m7          no top wire on M7 lies over a block outside its   286 M7 shapes, 0 o
             channel
 bus         every bus net crosses both blocks on M7 inside    256 of 256
             the channels
+metal       no top wire on M4 or M5 lies closer than 24 nm    1,138 wire shapes against
+            to the block's own shapes of another net near     1,294 block shapes, 0
+            the outline (``make trial-metal``, run 12)        closer
 ==========  ================================================  ==========================
 
 The detailed router found a planar access point at every one of the 1,392
@@ -429,7 +432,11 @@ own count: it puts each access point on the pin's outer edge and runs the
 wire 12 nm into the outline, into the obstruction. The clearance check
 rejects the 736 such wires. A route stopped after the router's first pass
 fails the drc check with 17 violations, and the routed top with one bus
-net moved 20 um west fails the access, clearance, m7 and bus checks.
+net moved 20 um west fails the access, clearance, m7 and bus checks. The
+metal check places the block's M4 and M5 wires and vias within 0.5 um of
+its outline, as the final database has them, in both copies, and fails
+when they are moved 100 nm west and 96 nm north onto the top's wires (460
+shapes too close).
 
 The trial top judges routing only. No DRC deck was run on the top merged
 with the block's GDS, and the top was not timed.

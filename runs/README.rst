@@ -34,6 +34,8 @@ Run   Subject                    Stage       WNS       TNS     Hold    Overflow 
       model margins              extracted                     at FF
 11    release run of release     routed,     +2.9      0       +0.7    0         0      9,416
       1.1, commit e8ee81f        extracted                     at FF
+12    trial top against the      trial top   n/a       n/a     n/a     0         0      n/a
+      block's own metal
 ====  =========================  ==========  ========  ======  ======  ========  =====  =========
 
 Run 01's area is the synthesized area with the macros. Run 02's area is

@@ -182,17 +182,35 @@ cat $(1)/checks.txt; \
 test $$rc -eq 0 && ! grep -q '^FAIL' $(1)/checks.txt
 endef
 
-.PHONY: trial-top trial-top-selftest
+# trial_metal DB, SHIFT: the top's M4 and M5 wires against the block's
+# own shapes near its outline, moved by SHIFT (DX,DY in nm)
+TRIAL_EDGE_SHAPES ?= $(HANDOFF_WORK)/edge_shapes.txt
+comma             = ,
+
+define trial_metal
+TRIAL_DB=$(1) EDGE_SHAPES=$(TRIAL_EDGE_SHAPES) TRIAL_SHIFT_NM=$(2) \
+  openroad -python -exit scripts/check_trial_metal.py 2>&1 | grep -E '^(PASS|FAIL|  M[45] )'
+endef
+
+.PHONY: trial-top trial-metal trial-top-selftest
 trial-top:
 	test -f $(TRIAL_LEF)
 	$(call trial_route,$(TRIAL)/abstract,$(TRIAL_LEF))
 	$(call trial_check,$(TRIAL)/abstract,$(TRIAL)/abstract/trial_top.odb)
 	grep -q '^router exit status: 0$$' $(TRIAL)/abstract/summary.txt
+	$(MAKE) --no-print-directory trial-metal
+
+trial-metal:
+	test -f $(TRIAL)/abstract/trial_top.odb
+	test -f $(TRIAL_EDGE_SHAPES)
+	$(call trial_metal,$(TRIAL)/abstract/trial_top.odb,0$(comma)0) | tee $(TRIAL)/abstract/metal.txt
+	grep -q '^PASS metal ' $(TRIAL)/abstract/metal.txt
 
 # The checks must fail on the same top with the uncut abstract, whose
 # pins lie under the obstructions, on a route stopped after the router's
-# first pass, and on the routed top with one bus net moved off the
-# channel.
+# first pass, on the routed top with one bus net moved off the channel,
+# and, for the metal check, on the block's shapes moved by 100 nm west
+# and 96 nm north, onto the top's wires.
 trial-top-selftest:
 	test -f $(TRIAL_UNCUT_LEF)
 	$(call trial_route,$(TRIAL)/uncut,$(TRIAL_UNCUT_LEF))
@@ -216,4 +234,8 @@ trial-top-selftest:
 	fi
 	grep -E '^FAIL m7 ' $(TRIAL)/moved_bus/checks.txt
 	grep -E '^FAIL bus ' $(TRIAL)/moved_bus/checks.txt
-	echo "trial top checks rejected the uncut abstract, the first pass and the bus net off the channel"
+	if $(call trial_metal,$(TRIAL)/abstract/trial_top.odb,-100$(comma)96) > $(TRIAL)/abstract/metal_selftest.txt; then \
+	  echo "the metal check passed block shapes moved onto the top's wires"; exit 1; \
+	fi
+	grep '^FAIL metal ' $(TRIAL)/abstract/metal_selftest.txt
+	echo "trial top checks rejected the uncut abstract, the first pass, the bus net off the channel and the moved block shapes"

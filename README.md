@@ -33,7 +33,8 @@ as the largest resident set. The record that it wrote equals the committed
 byte. In the same checkout, `signoff run signoff/tundra_elenc.toml
 --release` (`make signoff-full RELEASE=1`) then gave SIGNOFF PASS with
 nothing open, and `make handoff` routed the trial chip top. Later commits
-change only records and documents. Release 1.0 is built from its own
+add the trial top's metal check (run 12) and change records and
+documents. Release 1.0 is built from its own
 commit as before (runs 08 and 09).
 
 | Target (specification) | Limit | Measured | Run |
@@ -59,7 +60,7 @@ commit as before (runs 08 and 09).
 | Power, workload at TT | reported | 74.7 mW (54.1 mW in the SRAMs) | 11 |
 | Hand-off views | equal to the rebuilt ones | equal (`rebuilt` check) | 11 |
 | Timing models against sign-off, every signal port | no port better by more than 1 ps | worst -0.2 ps, median 0.2 ps pessimistic, setup at SS (343 ports) and hold at FF (341) | 11, `make handoff-compare` |
-| Trial chip top of two copies, routed from the abstract | no violation, every pin reached, M7 only in the channels | 0 violations, 1,984 pins reached, 256 of 256 bus wires in the channels | 11, `make trial-top` |
+| Trial chip top of two copies, routed from the abstract | no violation, every pin reached, M7 only in the channels | 0 violations, 1,984 pins reached, 256 of 256 bus wires in the channels, no wire within spacing of the block's own metal | 11 and 12, `make trial-top` |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 11 |
 
 ## Status
@@ -128,7 +129,9 @@ Open, and weaknesses found:
   spacing at a block's pins: it routed the old abstract, whose obstruction
   covers the pins, with no violation, and only the project's clearance
   check rejects that route. The 72 nm keep-out rests on the technology
-  LEF's wide-metal rule as read here; no DRC deck was run on a chip top
+  LEF's wide-metal rule as read here. The trial top's wires were checked
+  for spacing against the block's own wires near its pins
+  (`make trial-metal`, run 12), but no DRC deck was run on a chip top
   merged with the block's GDS. OpenROAD's global router does not use the
   reserved channel over an obstructed M6, so the trial top guides the bus
   on M7 by script (integration notes, section 13).
