@@ -2,7 +2,9 @@
 // elenc_regs.sv    control registers and frame capture
 // ----------------------------------------------------------------------
 
-module elenc_regs (
+module elenc_regs #(
+  parameter logic [31:0] BLOCK_ID = 32'h454C_0100
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
@@ -37,7 +39,6 @@ module elenc_regs (
   input  logic [31:0] curve_read_data
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h454C_0100;
   localparam logic [5:0]  QP_LIMIT = 6'd51;
 
   localparam logic [2:0] ADDRESS_ID         = 3'd0;

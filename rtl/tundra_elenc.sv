@@ -65,6 +65,9 @@ module tundra_elenc
 
   localparam int INDEX_W = index_width(LANES);
 
+  // identifier, variant in the low byte
+  localparam logic [31:0] BLOCK_ID = LANES == 4 ? 32'h454C_0101 : 32'h454C_0100;
+
   // resets
   logic                core_released;
   logic                core_reset_n;
@@ -110,6 +113,7 @@ module tundra_elenc
   // front end
   logic                row_issue;
   logic                row_available;
+  logic                row_offered;
   logic                head_first_row;
   logic                head_last_row;
   logic                head_frame_start;
@@ -233,7 +237,9 @@ module tundra_elenc
     .acknowledge_error     (acknowledge_error)
   );
 
-  elenc_regs u_regs (
+  elenc_regs #(
+    .BLOCK_ID (BLOCK_ID)
+  ) u_regs (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
     .test_enable           (scan_en),
@@ -304,7 +310,7 @@ module tundra_elenc
   elenc_tile_ctrl u_tile_ctrl (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
-    .row_available         (row_available),
+    .row_available         (row_offered),
     .head_first_row        (head_first_row),
     .head_last_row         (head_last_row),
     .head_frame_start      (head_frame_start),
@@ -598,5 +604,58 @@ module tundra_elenc
     .quant_qp            (quant_qp),
     .quant_dead_zone     (quant_dead_zone)
   );
+
+  // ====================================================================
+  // Read start hold
+  // ====================================================================
+
+  // At four lanes the loop from the read start of tile g - 2 through its
+  // statistics, the trigger and the QP to the read start of tile g has
+  // two cycles to spare. The first row of tile g + 1 reaches the forward
+  // array ROW_TO_ARRAY cycles after its issue, so it issues only when
+  // the QP of tile g is due by then, and a late QP stalls the front end
+  // instead of letting that row overwrite a column still to be read.
+  if (LANES == 4) begin : g_start_hold
+    localparam int QP_LATENCY   = 5;
+    localparam int LOOP_CYCLES  = stat_offset(LANES) + 1 + QP_LATENCY;
+    localparam int ROW_TO_ARRAY = 2 + fe_latency(LANES);
+    localparam int SAFE_AGE     = LOOP_CYCLES - ROW_TO_ARRAY;
+
+    logic [1:0] starts_pending;
+    logic [4:0] last_start_age;
+    logic [4:0] prior_start_age;
+    logic       start_hold;
+
+    // cycles since the last two read starts, held at 31
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        starts_pending  <= 2'd0;
+        last_start_age  <= 5'd31;
+        prior_start_age <= 5'd31;
+      end else begin
+        starts_pending <= starts_pending + 2'(commit) - 2'(rd_start);
+
+        if (rd_start) begin
+          last_start_age  <= 5'd1;
+          prior_start_age <= last_start_age == 5'd31 ? 5'd31 : last_start_age + 5'd1;
+        end else begin
+          last_start_age  <= last_start_age == 5'd31 ? 5'd31 : last_start_age + 5'd1;
+          prior_start_age <= prior_start_age == 5'd31 ? 5'd31 : prior_start_age + 5'd1;
+        end
+      end
+    end
+
+    // With one tile waiting for its read, the start before last belongs
+    // to the tile whose statistics its QP needs.
+    assign start_hold  = head_first_row &&
+                         (starts_pending > 2'd1 ||
+                          (starts_pending == 2'd1 && !rd_start && prior_start_age < 5'(SAFE_AGE)));
+    assign row_offered = row_available && !start_hold;
+
+    start_hold_window : assert property (@(posedge core_clk) disable iff (!core_reset_n)
+      starts_pending <= 2'd2);
+  end else begin : g_no_start_hold
+    assign row_offered = row_available;
+  end
 
 endmodule
