@@ -14,7 +14,8 @@ but ``pclk``, ``presetn`` and the ``apb_`` group belongs to ``core_clk``. The
 widths below hold at both values of the ``LANES`` parameter, because ports
 and SRAM words always carry four samples. Every input except ``coef_ready``
 and ``rec_ready`` is registered at the pin, and every output comes from a
-flip-flop.
+flip-flop. The four-lane derivative ``tundra_elenc_x4`` has the same ports,
+registers and rules.
 
 The ports are listed in the following table.
 
@@ -148,7 +149,8 @@ block never holds more than 128 base beats that it has accepted on
 ``base_`` but not yet delivered on ``rec_``. At every edge, the number of
 ``base_`` transfers minus the number of ``rec_`` transfers since the last
 core reset is at most 128, so a delay line of 128 beats never overflows.
-Without stalls the difference stays at or below 73.
+Without stalls the difference stays at or below 73 at ``LANES = 2`` and at
+or below 68 at ``LANES = 4``.
 
 3 Registers
 ===========
@@ -181,7 +183,7 @@ core reset, because every register sits in the core domain.
 ==========  =================  ======  ============  =====================================
 Offset      Name               Access  Reset         Fields
 ==========  =================  ======  ============  =====================================
-``0x000``   ``ID``             RO      0x454C0100    block identifier and version
+``0x000``   ``ID``             RO      see below     block identifier and version
 ``0x004``   ``STATUS``         RO      0x00000001    see 3.3
 ``0x008``   ``CURVE_SEL``      RW      0x00000000    curve of each component, see 3.4
 ``0x00C``   ``QUANT``          RW      0x00000055    [7:0] ``DEAD_ZONE``
@@ -191,6 +193,11 @@ Offset      Name               Access  Reset         Fields
 ``0x018``   ``RC_ROW_TILES``   RW      0x00000001    [9:0] ``ROW_TILES``, tiles per tile row
 ``0x800``   ``CURVE``          RW      0x00000000    piece words, see 3.5
 ==========  =================  ======  ============  =====================================
+
+``ID`` reads 0x454C0100 in ``tundra_elenc`` and 0x454C0101 in
+``tundra_elenc_x4``. Bits 31:16 identify the block, bits 15:8 give its
+version and bits 7:0 its variant, so software can tell the tile period from
+the identifier.
 
 Unused bits of RW registers read as zero and ignore writes. A QP field
 written above 51 reads back as written and is used as 51.

@@ -28,6 +28,12 @@ channel, and the latency bound is five tile periods, 160 cycles. At
 channel) and 80 cycles. Ports and SRAM words carry four samples at either
 value. The chip holds two blocks, one per encode channel.
 
+The four-lane form is hardened as a derivative, ``tundra_elenc_x4``, whose
+top module holds one ``tundra_elenc`` with ``LANES = 4`` and nothing else.
+It has the same ports, registers, clocks, modes, macros and limits, in an
+outline of its own. Everything in this document holds for both blocks
+except where a figure is given for each value of ``LANES``.
+
 The ports, registers and protocol rules are given in the interface
 specification. This document gives the arithmetic, which is bit-exact to the
 reference model in ``model/``, the pipeline and its latency, the memories,
@@ -298,7 +304,8 @@ between tiles. A read lane therefore selects among 16 fixed positions.
 4.4 Latency
 -----------
 
-The latency at ``LANES = 2`` is 105 cycles, from the edge at which beat 0
+The latency is 105 cycles at ``LANES = 2`` and 68 cycles at ``LANES = 4``,
+from the edge at which beat 0
 of a tile is transferred on both ``src_`` and ``base_`` to the edge at which
 beat 0 of its reconstruction is transferred on ``rec_``, when both inputs
 offer the tile's beats at the block's rate (one beat every ``4 / LANES`` cycles) and
@@ -320,8 +327,8 @@ register and transfer
 total                                       105          68
 ==========================================  ===========  ===========
 
-The bound is five tile periods, 160 cycles at ``LANES = 2``, so 55 cycles
-are spare. The two transposition fills take half the latency, because each
+The bound is five tile periods, 160 cycles at ``LANES = 2`` and 80 cycles
+at ``LANES = 4``, so 55 and 12 cycles are spare. The two transposition fills take half the latency, because each
 array must hold a whole tile before its first read.
 
 4.5 Throughput
@@ -329,8 +336,40 @@ array must hold a whole tile before its first read.
 
 With ``coef_ready``, ``rec_ready`` and ``bits_`` keeping up, and both inputs
 offered at the block's rate or faster, the block takes one tile every
-``64 / LANES`` cycles, 32 at ``LANES = 2``, whatever the content of the
-tiles.
+``64 / LANES`` cycles, 32 at ``LANES = 2`` and 16 at ``LANES = 4``,
+whatever the content of the tiles.
+
+4.6 Rate-control loop
+---------------------
+
+QP(g) needs the statistics of tile ``g - 2``, so the loop from the read
+start of tile ``g - 2`` through the quantizer's statistics, the trigger and
+the QP to the read start of tile ``g`` must fit in two tile periods. Cycles
+below count from the edge at which tile ``g`` commits, which is the cycle of
+its last row issue.
+
+At ``LANES = 4`` the read of tile ``g - 1`` has started 3 cycles before the
+commit, and the read of tile ``g - 2`` 19 cycles before it. The quantizer
+takes beat 0 of tile ``g - 1``, and with it QP(g - 1), 4 cycles after that
+read start, which is cycle 1. The statistics of tile ``g - 2`` are valid 24
+cycles after its read start, in cycle 5. Rate control triggers tile ``g`` in
+the cycle after both, cycle 6, and QP(g) is ready 5 cycles later, in cycle
+11. Tile ``g`` is whole in the forward array and its read starts in cycle
+13, so the loop takes 30 of its 32 cycles and leaves 2. At ``LANES = 2`` the
+same loop leaves 11 cycles.
+
+The first row of tile ``g + 1`` issues in cycle 2 and reaches the forward
+array 11 cycles later, in cycle 13, the cycle of the read start, which the
+array allows. A QP late by more than two cycles would therefore let that row
+overwrite a column of tile ``g`` before it is read. At ``LANES = 4`` the
+first row of a tile issues only when no earlier tile is still waiting for
+its read start and the read of the tile two before the one waiting started
+at least 19 cycles earlier (30 cycles of the loop less the 11 from row issue
+to the array). The QP of the waiting tile is then due before the row
+reaches the array. In sustained operation that read started 21 cycles
+earlier, so the condition costs no cycle, and a QP made later by any change
+stalls the front end instead of corrupting a tile. No register may be added
+in the loop for timing.
 
 5 Memories
 ==========
