@@ -150,7 +150,7 @@ block never holds more than 128 base beats that it has accepted on
 ``base_`` transfers minus the number of ``rec_`` transfers since the last
 core reset is at most 128, so a delay line of 128 beats never overflows.
 Without stalls the difference stays at or below 73 at ``LANES = 2`` and at
-or below 68 at ``LANES = 4``.
+or below 69 at ``LANES = 4``.
 
 3 Registers
 ===========

@@ -304,12 +304,11 @@ between tiles. A read lane therefore selects among 16 fixed positions.
 4.4 Latency
 -----------
 
-The latency is 105 cycles at ``LANES = 2`` and 68 cycles at ``LANES = 4``,
-from the edge at which beat 0
-of a tile is transferred on both ``src_`` and ``base_`` to the edge at which
-beat 0 of its reconstruction is transferred on ``rec_``, when both inputs
-offer the tile's beats at the block's rate (one beat every ``4 / LANES`` cycles) and
-``rec_ready`` is high. It is the same for every tile under these
+The latency is 105 cycles at ``LANES = 2`` and 69 cycles at ``LANES = 4``,
+from the edge at which beat 0 of a tile is transferred on both ``src_`` and
+``base_`` to the edge at which beat 0 of its reconstruction is transferred
+on ``rec_``, when both inputs offer the tile's beats at the block's rate
+(one beat every ``4 / LANES`` cycles) and ``rec_ready`` is high. It is the same for every tile under these
 conditions. Inputs offered faster wait in the input buffer, which adds to
 the latency of later tiles but not to the throughput. The stages are given
 in the following table, with the ``LANES = 4`` values for comparison.
@@ -321,15 +320,19 @@ pin register, SRAM write and read of a row  3            3
 mapping and residual                        5            5
 forward row pass                            6            4
 forward transposition fill                  32           16
-back end, to the inverse row pass output    52           35
+back end, to the inverse row pass output    52           36
 prediction add, output SRAM, output         7            5
 register and transfer
-total                                       105          68
+total                                       105          69
 ==========================================  ===========  ===========
 
 The bound is five tile periods, 160 cycles at ``LANES = 2`` and 80 cycles
-at ``LANES = 4``, so 55 and 12 cycles are spare. The two transposition fills take half the latency, because each
-array must hold a whole tile before its first read.
+at ``LANES = 4``, so 55 and 11 cycles are spare. The two transposition
+fills take half the latency, because each array must hold a whole tile
+before its first read. At ``LANES = 4`` the inverse row pass registers its
+selected inputs before the products, which adds one cycle to the 68 of the
+first four-lane synthesis and gives the phase select of its 256 inputs a
+cycle of its own.
 
 4.5 Throughput
 --------------

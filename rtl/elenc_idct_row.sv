@@ -19,14 +19,19 @@ module elenc_idct_row
   output logic [LANES*16-1:0] out_data
 );
 
-  // An output beat leaves 4 cycles after the input beat of the same
-  // index at four lanes and 5 cycles after it at two lanes.
+  // An output beat leaves 5 cycles after the input beat of the same
+  // index at either lane count.
   if (LANES == 4) begin : g_four
 
     logic signed [15:0] coefficient [8];
     logic               phase;
     logic signed [15:0] even_pick [2][2];
     logic signed [15:0] odd_pick  [2][4];
+    logic               picked_phase;
+    logic signed [16:0] picked_outer_sum;
+    logic signed [16:0] picked_outer_difference;
+    logic signed [15:0] picked_even [2][2];
+    logic signed [15:0] picked_odd  [2][4];
     carry_save_t        even_product [2];
     carry_save_t        odd_product  [2];
 
@@ -46,8 +51,8 @@ module elenc_idct_row
     logic signed [15:0] held      [4];
     logic signed [15:0] held_late [2];
 
-    logic [2:0]         stage_valid;
-    logic [3:0]         stage_index [3];
+    logic [3:0]         stage_valid;
+    logic [3:0]         stage_index [4];
 
     // ==================================================================
     // Phase selection and products
@@ -83,27 +88,40 @@ module elenc_idct_row
       odd_pick[1][1] = phase ?  coefficient[7] :  coefficient[1];
       odd_pick[1][2] = phase ?  coefficient[1] : ~coefficient[7];
       odd_pick[1][3] = phase ?  coefficient[5] : ~coefficient[3];
+    end
 
+    // The phase reaches every input select, so the selected inputs are
+    // registered before the products and the select has a cycle of its
+    // own.
+    always_ff @(posedge clk) begin
+      picked_phase            <= phase;
+      picked_outer_sum        <= 17'(coefficient[0]) + 17'(coefficient[4]);
+      picked_outer_difference <= 17'(coefficient[0]) - 17'(coefficient[4]);
+      picked_even             <= even_pick;
+      picked_odd              <= odd_pick;
+    end
+
+    always_comb begin
       // The even sums carry the rounding plus one and the odd sums minus
       // one, so that an odd sum is negated by complementing its pair. The
       // last term also restores the constants of complemented inputs.
-      even_product[0] = carry_save_product({32'(coefficient[0]) + 32'(coefficient[4]),
-                                             32'(even_pick[0][0]), 32'(even_pick[0][1]),
-                                             phase ? 32'(2049 + COS_2 + COS_6) : 32'd2049, 32'd0},
+      even_product[0] = carry_save_product({32'(picked_outer_sum),
+                                             32'(picked_even[0][0]), 32'(picked_even[0][1]),
+                                             picked_phase ? 32'(2049 + COS_2 + COS_6) : 32'd2049, 32'd0},
                                            17,
                                            {16'(COS_4), 16'(COS_2), 16'(COS_6), 16'd1, 16'd0});
-      even_product[1] = carry_save_product({32'(coefficient[0]) - 32'(coefficient[4]),
-                                             32'(even_pick[1][0]), 32'(even_pick[1][1]),
-                                             phase ? 32'(2049 + COS_6) : 32'(2049 + COS_2), 32'd0},
+      even_product[1] = carry_save_product({32'(picked_outer_difference),
+                                             32'(picked_even[1][0]), 32'(picked_even[1][1]),
+                                             picked_phase ? 32'(2049 + COS_6) : 32'(2049 + COS_2), 32'd0},
                                            17,
                                            {16'(COS_4), 16'(COS_6), 16'(COS_2), 16'd1, 16'd0});
-      odd_product[0]  = carry_save_product({32'(odd_pick[0][0]), 32'(odd_pick[0][1]),
-                                             32'(odd_pick[0][2]), 32'(odd_pick[0][3]),
-                                             phase ? 32'(COS_1 + COS_5 - 1) : 32'hffffffff}, 16,
+      odd_product[0]  = carry_save_product({32'(picked_odd[0][0]), 32'(picked_odd[0][1]),
+                                             32'(picked_odd[0][2]), 32'(picked_odd[0][3]),
+                                             picked_phase ? 32'(COS_1 + COS_5 - 1) : 32'hffffffff}, 16,
                                            {16'(COS_1), 16'(COS_3), 16'(COS_5), 16'(COS_7), 16'd1});
-      odd_product[1]  = carry_save_product({32'(odd_pick[1][0]), 32'(odd_pick[1][1]),
-                                             32'(odd_pick[1][2]), 32'(odd_pick[1][3]),
-                                             phase ? 32'(COS_1 - 1)
+      odd_product[1]  = carry_save_product({32'(picked_odd[1][0]), 32'(picked_odd[1][1]),
+                                             32'(picked_odd[1][2]), 32'(picked_odd[1][3]),
+                                             picked_phase ? 32'(COS_1 - 1)
                                                    : 32'(COS_1 + COS_5 + COS_7 - 1)},
                                            16,
                                            {16'(COS_1), 16'(COS_3), 16'(COS_5), 16'(COS_7), 16'd1});
@@ -173,8 +191,8 @@ module elenc_idct_row
     // leave one cycle after saturation. Lanes 2 and 3 leave at once in
     // beat 2y and two cycles late in beat 2y + 1.
     always_ff @(posedge clk) begin
-      held[0] <= stage_index[1][0] ? result[2] : result[0];
-      held[1] <= stage_index[1][0] ? result[3] : result[1];
+      held[0] <= stage_index[2][0] ? result[2] : result[0];
+      held[1] <= stage_index[2][0] ? result[3] : result[1];
       held[2] <= result[3];
       held[3] <= result[2];
 
@@ -183,7 +201,7 @@ module elenc_idct_row
 
       out_data[15:0]  <= held[0];
       out_data[31:16] <= held[1];
-      if (stage_index[2][0]) begin
+      if (stage_index[3][0]) begin
         out_data[47:32] <= held_late[0];
         out_data[63:48] <= held_late[1];
       end else begin
@@ -198,11 +216,11 @@ module elenc_idct_row
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        stage_valid <= 3'd0;
+        stage_valid <= 4'd0;
         out_valid   <= 1'b0;
       end else begin
-        stage_valid <= {stage_valid[1:0], in_valid};
-        out_valid   <= stage_valid[2];
+        stage_valid <= {stage_valid[2:0], in_valid};
+        out_valid   <= stage_valid[3];
       end
     end
 
@@ -210,7 +228,8 @@ module elenc_idct_row
       stage_index[0] <= in_index;
       stage_index[1] <= stage_index[0];
       stage_index[2] <= stage_index[1];
-      out_index      <= stage_index[2];
+      stage_index[3] <= stage_index[2];
+      out_index      <= stage_index[3];
     end
 
   end else begin : g_two

@@ -18,9 +18,9 @@ package elenc_pkg;
   //   zigzag_latency(lanes)      zigzag input to output            33  17
   //   stat_offset(lanes)         quantizer stat_valid              40  24
   //   level_offset(lanes)        zigzag beat 0                     40  24
-  //   recon_offset(lanes)        inverse row pass beat 0           52  35
+  //   recon_offset(lanes)        inverse row pass beat 0           52  36
   //   row_latency(lanes)         forward row pass                   6   4
-  //   idct_row_latency(lanes)    inverse row pass                   5   4
+  //   idct_row_latency(lanes)    inverse row pass                   5   5
   //   fe_latency(lanes)          mapper input to transposition     11   9
   //
   // Latencies and the fill count cycles from an input beat to the
@@ -449,7 +449,7 @@ package elenc_pkg;
   localparam int QUANT_LATENCY    = 3;
   localparam int DEQUANT_LATENCY  = 2;
   localparam int IDCT_COL_LATENCY = 5;
-  localparam int IDCT_ROW_LATENCY = 4;
+  localparam int IDCT_ROW_LATENCY = 5;
 
   // The row passes wait for the last beat of a line, which comes later
   // at two lanes.
