@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# Makefile    build targets of tundra_elenc
+# Makefile    build targets of tundra_elenc and its derivative
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
@@ -8,14 +8,38 @@
 FLOW_HOME  ?= /opt/orfs/flow
 THREADS    ?= 8
 BUILD       = build
-FLOW_BUILD  = $(BUILD)/flow
+
+# make DESIGN=tundra_elenc_x4 builds the four-lane derivative in folders
+# of its own. Its synthesis settings extend the released block's, and
+# its constraints read the released ones under the core instance.
+DESIGN     ?= tundra_elenc
+ifeq ($(DESIGN),tundra_elenc)
+  DESIGN_TAG     =
+  DESIGN_CONFIGS = flow/config.mk
+  FUNC_SDCS      = constraints/tundra_elenc_func.sdc
+else ifeq ($(DESIGN),tundra_elenc_x4)
+  DESIGN_TAG     = _x4
+  DESIGN_CONFIGS = flow/config.mk flow/config_x4.mk
+  FUNC_SDCS      = constraints/tundra_elenc_x4_func.sdc constraints/tundra_elenc_x4_core.sdc \
+                   constraints/tundra_elenc_func.sdc
+else
+  $(error DESIGN is tundra_elenc or tundra_elenc_x4, not $(DESIGN))
+endif
+
+DESIGN_CONFIG   = $(lastword $(DESIGN_CONFIGS))
+DESIGN_JSON     = design$(DESIGN_TAG).json
+DESIGN_SETTINGS = flow/settings/$(DESIGN).tcl
+SIGNOFF_CONFIG  = signoff/$(DESIGN).toml
+SIGNOFF_OUT     = $(BUILD)/signoff$(DESIGN_TAG)
+
+FLOW_BUILD  = $(BUILD)/flow$(DESIGN_TAG)
 LOGS        = $(FLOW_BUILD)/logs
 REPORTS     = $(FLOW_BUILD)/reports
 
 SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 
-export FLOW_HOME FLOW_BUILD
+export FLOW_HOME FLOW_BUILD DESIGN
 
 .PHONY: all
 all: place
@@ -26,15 +50,15 @@ $(FLOW_BUILD):
 # ----------------------------------------------------------------------
 # synthesis
 # ----------------------------------------------------------------------
-RESULTS     = $(FLOW_BUILD)/results/asap7/tundra_elenc/base
+RESULTS     = $(FLOW_BUILD)/results/asap7/$(DESIGN)/base
 NETLIST     = $(RESULTS)/1_2_yosys.v
-SYNTH_STAT  = $(FLOW_BUILD)/reports/asap7/tundra_elenc/base/synth_stat.txt
+SYNTH_STAT  = $(FLOW_BUILD)/reports/asap7/$(DESIGN)/base/synth_stat.txt
 
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFH later
 DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-              DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+              DESIGN_CONFIG=$(CURDIR)/$(DESIGN_CONFIG) \
               WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
               NUM_CORES=$(THREADS) \
               DONT_USE_CELLS="$(DONT_USE)"
@@ -48,13 +72,13 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # and the stamp is rewritten only when they differ, so make sees a new
 # date on it only then. The netlist gets a stamp of its own content, so
 # that synthesis run again to the same netlist redoes nothing below it.
-STAMPS      = $(BUILD)/stamps
-STAGE_TCL   = flow/setup.tcl constraints/tundra_elenc_func.sdc
+STAMPS      = $(BUILD)/stamps$(DESIGN_TAG)
+STAGE_TCL   = flow/setup.tcl $(DESIGN_SETTINGS) $(FUNC_SDCS)
 
-SYNTH_INPUTS      = flow/config.mk flow/synth_canonicalize.tcl design.json \
-                    constraints/tundra_elenc_func.sdc \
-                    $(shell jq -r '.files[]' design.json) \
-                    $(foreach d,$(shell jq -r '.inc[]' design.json),$(wildcard $(d)/*))
+SYNTH_INPUTS      = $(DESIGN_CONFIGS) flow/synth_canonicalize.tcl $(DESIGN_JSON) \
+                    $(FUNC_SDCS) \
+                    $(shell jq -r '.files[]' $(DESIGN_JSON)) \
+                    $(foreach d,$(shell jq -r '.inc[]' $(DESIGN_JSON)),$(wildcard $(d)/*))
 FLOORPLAN_INPUTS  = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(STAGE_TCL)
 GPL_INPUTS        = flow/global_place.tcl flow/pins.tcl flow/scan_enable_tree.tcl $(STAGE_TCL)
 STITCH_INPUTS     = flow/scan_stitch.tcl flow/scan_trace.tcl $(STAGE_TCL)
@@ -129,7 +153,7 @@ ECO_DB       = $(RESULTS)/5_3_eco.odb
 FINAL_DB     = $(RESULTS)/6_final.odb
 GDS          = $(RESULTS)/6_final.gds
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-KLAYOUT_LYT  = $(FLOW_BUILD)/objects/asap7/tundra_elenc/base/klayout.lyt
+KLAYOUT_LYT  = $(FLOW_BUILD)/objects/asap7/$(DESIGN)/base/klayout.lyt
 GDS_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -166,7 +190,7 @@ $(GDS): $(FINAL_DB) $(STAMPS)/GDS.sum
 	mkdir -p $(dir $(KLAYOUT_LYT))
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(KLAYOUT_LYT) --lef-files $(GDS_LEFS) --reference-dir $(RESULTS)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tundra_elenc \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
 	  -rd in_def=$(RESULTS)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(KLAYOUT_LYT) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
@@ -224,7 +248,7 @@ check-m7-selftest:
 # RELEASE=1 judges the release bars, with nothing open.
 .PHONY: signoff-full
 signoff-full: $(GDS)
-	signoff run signoff/tundra_elenc.toml --out $(BUILD)/signoff/full -j $(THREADS) \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS) \
 	  $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 # ----------------------------------------------------------------------
@@ -256,7 +280,7 @@ check-floorplan-selftest: $(RESULTS)/2_floorplan.odb
 	echo "floorplan check rejected the broken floorplan"
 
 signoff-early: $(CHECK_DB)
-	signoff run signoff/tundra_elenc.toml --early $(CHECK_DB) --out $(BUILD)/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DB) --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 # The checks read the database only, so they run side by side.
 .PHONY: early
@@ -266,13 +290,20 @@ early: $(CHECK_DB)
 # ----------------------------------------------------------------------
 # pictures
 # ----------------------------------------------------------------------
+# The README shows the released block. The derivative's picture stays in
+# its build folder.
 PICTURE_DB ?= $(FINAL_DB)
+ifeq ($(DESIGN),tundra_elenc)
+  PICTURE  ?= doc/layout.png
+else
+  PICTURE  ?= $(FLOW_BUILD)/picture/layout.png
+endif
 
 .PHONY: layout-picture
-layout-picture: doc/layout.png
+layout-picture: $(PICTURE)
 
-doc/layout.png: $(PICTURE_DB) scripts/layout_picture.tcl scripts/layout_picture.py
-	mkdir -p $(FLOW_BUILD)/picture
+$(PICTURE): $(PICTURE_DB) scripts/layout_picture.tcl scripts/layout_picture.py
+	mkdir -p $(FLOW_BUILD)/picture $(dir $@)
 	LAYOUT_DB=$< LAYOUT_SHAPES=$(FLOW_BUILD)/picture/shapes.txt $(OPENROAD) scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
 	klayout -zz -r scripts/layout_picture.py -rd shapes=$(FLOW_BUILD)/picture/shapes.txt -rd png=$@
 
@@ -307,21 +338,21 @@ vectors:
 # ----------------------------------------------------------------------
 # function
 # ----------------------------------------------------------------------
-SIGNOFF     = signoff run signoff/tundra_elenc.toml
+SIGNOFF     = signoff run $(SIGNOFF_CONFIG)
 
 .PHONY: bench mutants coverage function-checks
 bench:
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench -j 4
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j 4
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants -j $(THREADS)
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants -j $(THREADS)
 
 coverage:
-	$(SIGNOFF) --only lock,design,bench,coverage --out $(BUILD)/signoff/coverage -j 4
+	$(SIGNOFF) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/coverage -j 4
 
 # the bench, coverage and mutants in one run, as CI takes them
 function-checks:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(THREADS)
 
 # ----------------------------------------------------------------------
 # own checks
@@ -335,11 +366,11 @@ include scripts/checks.mk
 # checks and the sign-off excerpts of the hand-off. The own checks run
 # even when the command fails, so both verdicts are kept.
 # /usr/bin/time gives the wall time and the largest single process.
-SIGNOFF_TIME = $(BUILD)/signoff/full_time.txt
+SIGNOFF_TIME = $(SIGNOFF_OUT)/full_time.txt
 
 .PHONY: signoff signoff-steps
 signoff:
-	mkdir -p $(BUILD)/signoff
+	mkdir -p $(SIGNOFF_OUT)
 	rc=0; /usr/bin/time -v -o $(SIGNOFF_TIME) $(MAKE) --no-print-directory signoff-steps || rc=$$?; \
 	grep -E 'Elapsed \(wall clock\)|Maximum resident set size' $(SIGNOFF_TIME); exit $$rc
 

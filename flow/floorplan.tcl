@@ -59,12 +59,13 @@ set die_h [expr {($margin * ($aspect + 1) + sqrt(pow($margin * ($aspect + 1), 2)
                  $aspect * (4 * $margin * $margin - $core_area))) / $aspect}]
 set die_h [expr {round($die_h / $row_height) * $row_height}]
 set die_w [expr {round($aspect * $die_h / $site_width) * $site_width}]
-puts [format "outline from synthesis: die %.3f x %.3f um" $die_w $die_h]
+puts [format "outline from synthesis: die %.3f x %.3f um, core %.1f um2" $die_w $die_h $core_area]
 
-# The outline was fixed at RTL freeze from the frozen RTL's synthesis,
-# whose result the lines above repeat.
-set die_w 196.452
-set die_h 130.950
+# Once the RTL is frozen, the design's settings fix the outline at the
+# result of the lines above for its frozen synthesis.
+if {[info exists fixed_outline]} {
+  lassign $fixed_outline die_w die_h
+}
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_w $die_h] \

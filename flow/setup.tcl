@@ -2,11 +2,12 @@
 # setup.tcl    libraries and settings shared by the layout stages
 # ----------------------------------------------------------------------
 
-set design    tundra_elenc
+# The Makefile names the design, and each design has its own settings.
+set design    [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "tundra_elenc"}]
 set platform  $::env(FLOW_HOME)/platforms/asap7
 set build     $::env(FLOW_BUILD)
 set results   $build/results/asap7/$design/base
-set func_sdc  constraints/tundra_elenc_func.sdc
+source flow/settings/$design.tcl
 
 # ----------------------------------------------------------------------
 # libraries

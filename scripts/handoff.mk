@@ -17,7 +17,7 @@
 # and FF, netlist, SPEF, the constraints of both modes and the scan chain
 # order. Each view is a session of its own. The kit has one set of RC
 # rules, so the SPEF of both corners is the same extraction.
-HANDOFF          = $(BUILD)/handoff
+HANDOFF          = $(BUILD)/handoff$(DESIGN_TAG)
 HANDOFF_WORK     = $(FLOW_BUILD)/handoff
 HANDOFF_INPUTS   = $(FINAL_DB) $(RESULTS)/6_final.spef $(RESULTS)/6_final.v $(GDS)
 HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_RESULTS=$(RESULTS) \
@@ -67,7 +67,7 @@ handoff-views: handoff-inputs
 # ----------------------------------------------------------------------
 # The verdict and excerpts of setup, hold, IR drop, DRC and LVS, from a
 # sign-off run that judged the same GDS and database.
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/full
 
 .PHONY: handoff-signoff-run handoff-reports
 handoff-signoff-run: handoff-inputs
@@ -145,7 +145,7 @@ views-update: handoff-views
 # technology LEF alone. The checks read the router's report and log and
 # the routed database, and print one PASS or FAIL line each. The router
 # runs on four threads beside the flow's own runs.
-TRIAL            = $(BUILD)/trial_top
+TRIAL            = $(BUILD)/trial_top$(DESIGN_TAG)
 TRIAL_LEF       ?= $(HANDOFF)/tundra_elenc.lef
 TRIAL_UNCUT_LEF ?= $(HANDOFF_WORK)/tundra_elenc_uncut.lef
 TRIAL_OPENROAD   = openroad -exit -no_init -threads 4

@@ -25,14 +25,26 @@ foreach obstruction [$block getObstructions] {
 foreach blockage [$block getBlockages] {
   puts $out [box_line keepout - [$blockage getBBox]]
 }
+
+# A wrapper holds the block as its only instance, and the units are
+# then found one level further down.
+set outer {}
+foreach inst [$block getInsts] {
+  set parts [split [$inst getName] /]
+  if {[llength $parts] > 1} {
+    dict set outer [lindex $parts 0] 1
+  }
+}
+set unit_depth [expr {[dict size $outer] == 1 ? 1 : 0}]
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     puts $out [box_line macro [$master getName] [$inst getBBox]]
   } elseif {[$inst isPlaced] && [$master getType] ne "CORE_SPACER"} {
-    set name [$inst getName]
-    set unit [lindex [split $name /] 0]
-    if {$unit eq $name || ![regexp {^u_[a-z_]+$} $unit] || [$master getType] eq "CORE_WELLTAP"} {
+    set parts [split [$inst getName] /]
+    set unit  [lindex $parts $unit_depth]
+    if {[llength $parts] <= $unit_depth + 1 || ![regexp {^u_[a-z_]+$} $unit] || [$master getType] eq "CORE_WELLTAP"} {
       set unit top
     }
     puts $out [box_line cell $unit [$inst getBBox]]

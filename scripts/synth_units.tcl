@@ -36,10 +36,19 @@ foreach line [lrange [split [string range $text $start end] "\n"] 5 end] {
   lappend rows [list $count $depth $module]
 }
 
+# A wrapper holds the block as its only instance, and the units are
+# then found one level further down. Its own cells count to the top.
+set unit_depth 1
+while {[llength [lsearch -all -index 1 $rows $unit_depth]] == 1 &&
+       [llength [lsearch -all -index 1 $rows [expr {$unit_depth + 1}]]] > 0} {
+  incr unit_depth
+}
+
 # each unit's area counts its own module and all nested below it
 set units {}
 set top_cells 0
 set top_name ""
+set wrapper_area 0.0
 foreach row $rows {
   lassign $row count depth module
   if {$depth == 0} {
@@ -47,7 +56,9 @@ foreach row $rows {
     set top_name  $module
     continue
   }
-  if {$depth == 1} {
+  if {$depth < $unit_depth} {
+    set wrapper_area [expr {$wrapper_area + [dict get $own_area $module]}]
+  } elseif {$depth == $unit_depth} {
     lappend units [list $module $count [dict get $own_area $module]]
   } else {
     lset units end 2 [expr {[lindex $units end 2] + [dict get $own_area $module]}]
@@ -62,7 +73,7 @@ foreach unit $units {
   puts [format "%-24s %-20s %8d %11.1f" $instance $type $count $area]
   incr unit_cells $count
 }
-set top_area [dict get $own_area $top_name]
+set top_area [expr {[dict get $own_area $top_name] + $wrapper_area}]
 puts [format "%-24s %-20s %8d %11.1f" "(top level)" $top_name [expr {$top_cells - $unit_cells}] $top_area]
 set total_area 0.0
 foreach area [dict values $own_area] {

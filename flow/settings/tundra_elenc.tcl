@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------
+# tundra_elenc.tcl    flow settings of the released block
+# ----------------------------------------------------------------------
+
+set func_sdc       constraints/tundra_elenc_func.sdc
+set shift_sdc      constraints/tundra_elenc_shift.sdc
+
+# outline fixed at RTL freeze, die width and height in um
+set fixed_outline  {196.452 130.950}
