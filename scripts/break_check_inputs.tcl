@@ -19,8 +19,25 @@ close $channel
 set changed 0
 set result {}
 
+# The flop or clock gate is found by part of its name, which must match
+# exactly one instance, whatever instance of the block holds it.
+proc instances_named {lines cells part} {
+  set found {}
+  foreach line $lines {
+    if {[regexp "^\\s*(${cells})\\w+_ASAP7_75t_\\w+\\s+(\\S+)" $line -> cell name] && [string first $part $line] >= 0} {
+      lappend found $name
+    }
+  }
+  if {[llength $found] != 1} {
+    puts "FAIL break: $part matches [llength $found] instances of $cells, not one"
+    exit 1
+  }
+  puts "break: $part is [lindex $found 0]"
+}
+
 switch -- $kind {
   unknown_flop {
+    instances_named $lines DFF|SDF $argument
     set inside 0
     foreach line $lines {
       if {!$changed && [regexp {^\s*(DFF|SDF)\w+_ASAP7_75t_\w+\s} $line] && [string first $argument $line] >= 0} {
@@ -34,6 +51,7 @@ switch -- $kind {
     }
   }
   tie_test_enable {
+    instances_named $lines ICG $argument
     set inside 0
     foreach line $lines {
       if {!$changed && [regexp {^\s*ICG\w+_ASAP7_75t_\w+\s} $line] && [string first $argument $line] >= 0} {

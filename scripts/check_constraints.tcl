@@ -3,10 +3,11 @@
 # ----------------------------------------------------------------------
 
 # Run as: CHECK_DB=placed.odb CHECK_MODE=func openroad -exit scripts/check_constraints.tcl
+# CHECK_SDC replaces the design's file of the mode, for the selftest.
 source flow/setup.tcl
 read_db $::env(CHECK_DB)
 set mode $::env(CHECK_MODE)
-set sdc  constraints/tundra_elenc_$mode.sdc
+set sdc  [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : [set ${mode}_sdc]}]
 
 set failures 0
 
@@ -16,11 +17,17 @@ set failures 0
 # Any warning while the SDC is read fails, a name that matches nothing
 # among them.
 utl::teeStringBegin
-read_sdc $sdc
+set stopped  [catch {read_sdc $sdc} message]
 set messages [utl::teeStringEnd]
 set warnings [regexp -all -line -inline {^.*(WARNING|ERROR).*$} $messages]
-if {[llength $warnings]} {
+if {$stopped} {
+  puts "FAIL  $sdc stopped: $message"
+  incr failures
+} elseif {[llength $warnings]} {
   puts "FAIL  [llength $warnings] warnings while reading $sdc"
+  foreach warning [lrange $warnings 0 9] {
+    puts "        $warning"
+  }
   incr failures
 } else {
   puts "pass  $sdc read without warnings"

@@ -2,14 +2,16 @@
 # checks.mk    own checks beside sign-off, and their selftests
 # ----------------------------------------------------------------------
 
-# Included from the Makefile, which sets BUILD, RESULTS, NETLIST and
-# FLOW_HOME. Every check prints one PASS or FAIL line with its figure,
-# which is also kept in build/checks/results, with the log beside it.
+# Included from the Makefile, which sets BUILD, RESULTS, NETLIST,
+# FLOW_HOME, CHECK_DB and, for each DESIGN, DESIGN_TAG and FUNC_SDCS.
+# Every check prints one PASS or FAIL line with its figure, which is also
+# kept in build/checks/results (build/checks_x4 for the derivative), with
+# the log beside it. The scripts take the design's top from DESIGN.
 
 # ----------------------------------------------------------------------
 # inputs and settings
 # ----------------------------------------------------------------------
-CHECKS          = $(BUILD)/checks
+CHECKS          = $(BUILD)/checks$(DESIGN_TAG)
 CHECK_RESULTS   = $(CHECKS)/results
 SELFTEST        = $(CHECKS)/selftest
 CHECK_THREADS  ?= 3
@@ -155,6 +157,31 @@ clocks-selftest:
 	fi
 	grep '^FAIL clocks' $(SELFTEST)/clocks.log | grep -F -f $(SELFTEST)/broken_clock.odb.pin
 	echo "PASS clocks-selftest: the moved register was found"
+
+# ----------------------------------------------------------------------
+# constraints
+# ----------------------------------------------------------------------
+# The design's functional constraints are copied with the acknowledge
+# register of the APB crossing misnamed in each file, and the constraint
+# check must fail on the copy and name it. Like the check, this reads
+# the placed database as it stands and never rebuilds it.
+MISNAMED_SDC    = $(SELFTEST)/$(firstword $(FUNC_SDCS))
+
+.PHONY: constraints-selftest
+constraints-selftest:
+	test -f $(CHECK_DB)
+	mkdir -p $(SELFTEST)/constraints
+	for file in $(FUNC_SDCS); do \
+	  sed -e 's|u_regs/acknowledge\$$\*|u_regs/acknowledgement$$*|g' \
+	      -e 's|constraints/|$(SELFTEST)/constraints/|g' $$file > $(SELFTEST)/$$file; \
+	done
+	grep -c -H 'u_regs/acknowledgement' $(addprefix $(SELFTEST)/,$(FUNC_SDCS)) | grep -v ':0$$'
+	if CHECK_DB=$(CHECK_DB) CHECK_MODE=func CHECK_SDC=$(MISNAMED_SDC) $(CHECK_OPENROAD) \
+	     scripts/check_constraints.tcl > $(SELFTEST)/constraints.log 2>&1; then \
+	  echo "FAIL constraints-selftest: passed constraints with a misnamed crossing register"; exit 1; \
+	fi
+	grep -E '^(FAIL|        ).*u_regs/acknowledgement' $(SELFTEST)/constraints.log
+	echo "PASS constraints-selftest: the misnamed register was found"
 
 # ----------------------------------------------------------------------
 # all own checks

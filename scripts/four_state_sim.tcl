@@ -5,6 +5,8 @@
 # Run as: tclsh scripts/four_state_sim.tcl NETLIST WORK_DIR MODEL_FILE...
 # The models are the macro models and the cell models that checks.mk
 # renames from the platform's RVT files.
+source [file join [file dirname [info script]] bench_dut.tcl]
+
 proc fail {message} {
   puts "FAIL four_state $message"
   exit 1
@@ -24,6 +26,7 @@ proc main {argv} {
     }
   }
   file mkdir $work_dir
+  set bench   [bench_for_design tb/four_state_tb.v $work_dir]
   set image   [file join $work_dir four_state.vvp]
   set sim_log [file join $work_dir four_state.log]
   file delete -force $image $sim_log
@@ -34,7 +37,7 @@ proc main {argv} {
   # The cell models carry specify paths on the set-reset flops that Icarus
   # only warns about, so its exit code alone decides.
   if {[catch {exec iverilog -g2012 -o $image -s four_state_tb \
-                tb/four_state_tb.v {*}$models $netlist \
+                $bench {*}$models $netlist \
                 > [file join $work_dir compile.log] 2>@1} message]} {
     fail "iverilog failed on $netlist, see $work_dir/compile.log"
   }

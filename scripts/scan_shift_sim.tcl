@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------
 
 # Run as: tclsh scripts/scan_shift_sim.tcl NETLIST CHAIN_FILE WORK_DIR MODEL_FILE...
+source [file join [file dirname [info script]] bench_dut.tcl]
+
 proc fail {message} {
   puts "FAIL scan_shift $message"
   exit 1
@@ -170,11 +172,12 @@ proc main {argv} {
   # ----------------------------------------------------------------------
   # compile and run
   # ----------------------------------------------------------------------
+  set bench   [bench_for_design tb/scan_shift_tb.sv $work_dir]
   set image   [file join $work_dir scan_shift.vvp]
   set sim_log [file join $work_dir scan_shift.log]
   file delete -force $image $sim_log
   if {[catch {exec iverilog -g2012 -I $work_dir -o $image -s scan_shift_tb \
-                tb/scan_shift_tb.sv {*}$models $netlist \
+                $bench {*}$models $netlist \
                 > [file join $work_dir compile.log] 2>@1}]} {
     fail "iverilog failed on $netlist, see $work_dir/compile.log"
   }
