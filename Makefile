@@ -290,13 +290,12 @@ early: $(CHECK_DB)
 # ----------------------------------------------------------------------
 # pictures
 # ----------------------------------------------------------------------
-# The README shows the released block. The derivative's picture stays in
-# its build folder.
+# each design's picture for the README
 PICTURE_DB ?= $(FINAL_DB)
 ifeq ($(DESIGN),tundra_elenc)
   PICTURE  ?= doc/layout.png
 else
-  PICTURE  ?= $(FLOW_BUILD)/picture/layout.png
+  PICTURE  ?= doc/layout_x4.png
 endif
 
 .PHONY: layout-picture
@@ -354,6 +353,9 @@ coverage:
 function-checks:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(THREADS)
 
+# the derivative's generated bench and the late QP runs
+include scripts/bench_x4.mk
+
 # ----------------------------------------------------------------------
 # own checks
 # ----------------------------------------------------------------------
@@ -386,11 +388,17 @@ signoff-steps:
 # ----------------------------------------------------------------------
 # continuous integration
 # ----------------------------------------------------------------------
-# The function checks and the flow through global placement run side by
-# side, with four threads left to the function checks.
-.PHONY: ci ci-flow ci-function
+# The function checks of each block and the flows through global
+# placement run side by side, four threads to each block's function
+# checks and six to the flows, which run one block after the other.
+.PHONY: ci ci-flow ci-flows ci-function
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	$(MAKE) --no-print-directory -j 3 ci-function ci-function-x4 ci-flows
+
+ci-flows:
+	$(MAKE) --no-print-directory ci-flow THREADS=6
+	$(MAKE) --no-print-directory ci-flow THREADS=6 DESIGN=tundra_elenc_x4
+	$(MAKE) --no-print-directory constraints-selftest DESIGN=tundra_elenc_x4
 
 ci-function:
 	$(MAKE) --no-print-directory model-test

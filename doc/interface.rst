@@ -149,8 +149,8 @@ block never holds more than 128 base beats that it has accepted on
 ``base_`` but not yet delivered on ``rec_``. At every edge, the number of
 ``base_`` transfers minus the number of ``rec_`` transfers since the last
 core reset is at most 128, so a delay line of 128 beats never overflows.
-Without stalls the difference stays at or below 73 at ``LANES = 2`` and at
-or below 69 at ``LANES = 4``.
+Without stalls the difference stays within the figure given in section 4.4
+of the block specification.
 
 3 Registers
 ===========

@@ -309,7 +309,9 @@ from the edge at which beat 0 of a tile is transferred on both ``src_`` and
 ``base_`` to the edge at which beat 0 of its reconstruction is transferred
 on ``rec_``, when both inputs offer the tile's beats at the block's rate
 (one beat every ``4 / LANES`` cycles) and ``rec_ready`` is high. It is the same for every tile under these
-conditions. Inputs offered faster wait in the input buffer, which adds to
+conditions, and the ``base_`` transfers less the ``rec_`` transfers stay
+at or below 73 at ``LANES = 2`` and 69 at ``LANES = 4``. Inputs offered
+faster wait in the input buffer, which adds to
 the latency of later tiles but not to the throughput. The stages are given
 in the following table, with the ``LANES = 4`` values for comparison.
 
