@@ -23,7 +23,9 @@ set_dont_use $dont_use
 # which the crossing bound ignores at the capture end, and they would
 # read 300 ps short although they belong only to the 10 ns shift mode.
 estimate_parasitics -placement
-set_max_fanout 32 [current_design]
+if {$max_fanout > 0} {
+  set_max_fanout $max_fanout [current_design]
+}
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 10
 

@@ -19,10 +19,13 @@ set_dont_use $dont_use
 # repair
 # ----------------------------------------------------------------------
 # The select lines of the transposition and zigzag arrays reach over a
-# hundred loads. Split at 32, their routed slew stays within the limit,
-# which placement estimates alone missed by 40%.
+# hundred loads. Split at max_fanout, their routed slew stays within the
+# limit, which placement estimates alone missed by 40%. A limit of 0
+# leaves the splitting to the slew and capacitance repair.
 estimate_parasitics -placement
-set_max_fanout 32 [current_design]
+if {$max_fanout > 0} {
+  set_max_fanout $max_fanout [current_design]
+}
 repair_design
 detailed_placement
 

@@ -45,7 +45,9 @@ utl::teeFileEnd
 # Routed slew came out up to 30% above the global routing estimate in
 # run 05, so slew and capacitance keep a margin here.
 global_route -start_incremental
-set_max_fanout 32 [current_design]
+if {$max_fanout > 0} {
+  set_max_fanout $max_fanout [current_design]
+}
 repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_case_analysis [get_ports scan_en]

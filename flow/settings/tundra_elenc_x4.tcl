@@ -4,3 +4,9 @@
 
 set func_sdc       constraints/tundra_elenc_x4_func.sdc
 set shift_sdc      constraints/tundra_elenc_x4_shift.sdc
+
+# At four lanes the array selects reach twice the loads. Split at 32 by
+# repair_design they became chains of fanout buffers, up to seven deep,
+# which repair_timing did not undo (-357 ps at placement). Without the
+# limit, slew repair builds their trees and placement closes at +26 ps.
+set max_fanout     0
