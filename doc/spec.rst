@@ -440,8 +440,15 @@ the ``pclk`` flops are thereby checked at every corner.
 The die is a rectangle 1.5 times as wide as tall, sized from synthesis so
 that standard cells and macros fill 47% of the core. The core keeps 2.16 um
 inside the die edge, a common multiple of the site, the row and the M4
-track. At RTL freeze the die is 196.452 x 130.950 um (25,726 um2) and the
-core 192.132 x 126.630 um.
+track. The outlines fixed at each block's RTL freeze are given in the
+following table.
+
+====================  ====================  ==========  ====================  ====================
+Block                 Die um                Area um2    Core um               M7 channel x um
+====================  ====================  ==========  ====================  ====================
+``tundra_elenc``      196.452 x 130.950     25,726      192.132 x 126.630     65.456 to 130.928
+``tundra_elenc_x4``   210.600 x 140.400     29,568      206.280 x 136.080     70.192 to 140.400
+====================  ====================  ==========  ====================  ====================
 
 Data flows from west to east. The input buffer, curve store and mapper take
 the west quarter, the forward passes and the first transposition the next,
@@ -479,8 +486,7 @@ Ports                                       Edge    Layer
 ==========================================  ======  ======
 
 Signals route on M2 to M7. A third of the M7 tracks, one full-height
-channel over the middle third of the die (x 65.456 to 130.928 um), is
-reserved for the chip's frame-memory bus. The channel is an M7 routing
+channel over the middle third of the die, is reserved for the chip's frame-memory bus. The channel is an M7 routing
 blockage, and no block shape, signal or supply, lies on M7 inside it.
 
 8 Power grid

@@ -44,7 +44,9 @@ utl::teeFileEnd
 # sign-off's seen in run 06 (7 ps at the SRAM data pins).
 # Routed slew came out up to 30% above the global routing estimate in
 # run 05, so slew and capacitance keep a margin here.
-global_route -start_incremental
+if {$incremental_repair} {
+  global_route -start_incremental
+}
 if {$max_fanout > 0} {
   set_max_fanout $max_fanout [current_design]
 }
@@ -60,7 +62,11 @@ read_sdc $func_sdc
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_after_repair.rpt
+if {$incremental_repair} {
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_after_repair.rpt
+} else {
+  global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion_after_repair.rpt
+}
 
 # repair buffers join the supply nets
 global_connect

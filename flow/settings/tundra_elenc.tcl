@@ -10,3 +10,6 @@ set fixed_outline  {196.452 130.950}
 
 # largest fanout that repair_design leaves, 0 for no limit
 set max_fanout     32
+
+# repair at global routing reroutes only the nets it changed
+set incremental_repair 1
