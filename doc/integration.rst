@@ -20,8 +20,13 @@ and 09 rebuilt it from clean checkouts of the commit with the same final
 database (SHA-256 ``38d152dc0e949707...``) and the same sign-off figures,
 and gave SIGNOFF PASS with ``--release``. Release 1.1 (commit e8ee81f) has
 the same layout and new views: the abstract opens the pins (section 2)
-and the timing models carry port margins (section 11). Runs 10 and 11
+and the timing models carry port margins (section 11). Runs 10, 11 and 16
 rebuilt the same database.
+
+The four-lane derivative ``tundra_elenc_x4`` has the same ports, pin
+edges, clocks and rules in an outline of 210.600 x 140.400 um. It has had
+its first full pass (run 15) and is not signed off, so no views of it are
+handed over yet, and these notes describe ``tundra_elenc`` alone.
 
 Both copies are placed in R0. The outline is not a whole number of M5 or
 M7 pitches, so in a mirrored or rotated orientation the pins and the tracks
@@ -215,7 +220,8 @@ that advances by one base beat for each ``rec_`` beat transferred, as the
 interface specification, section 2.6, states. The block never holds more
 than 128 base beats that it has accepted on ``base_`` and not yet delivered
 on ``rec_``, so a delay line of 128 beats never overflows. Without stalls
-the difference stays at or below 73 beats.
+the difference stays at or below 73 beats (section 4.4 of the block
+specification).
 
 The latency from beat 0 of a tile on both inputs to beat 0 of its
 reconstruction is 105 ``core_clk`` cycles at ``LANES = 2`` (bench run

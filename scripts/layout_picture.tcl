@@ -27,11 +27,12 @@ foreach blockage [$block getBlockages] {
 }
 
 # A wrapper holds the block as its only instance, and the units are
-# then found one level further down.
+# then found one level further down. Clock buffers named after a pin
+# under the instance carry its path too, so only instance names count.
 set outer {}
 foreach inst [$block getInsts] {
   set parts [split [$inst getName] /]
-  if {[llength $parts] > 1} {
+  if {[llength $parts] > 1 && [regexp {^u_[a-z_]+$} [lindex $parts 0]]} {
     dict set outer [lindex $parts 0] 1
   }
 }
