@@ -155,3 +155,48 @@ T14   With the clocks in phase, 380 paths from   high      A chain of BUFx4 at t
       ps before ``core_clk``'s (run 06 layout
       timed with the new constraints).
 ====  =========================================  ========  ============================================  ==============================================
+
+5 Review of the four-lane derivative
+====================================
+
+The plan for the four-lane derivative ``tundra_elenc_x4`` was reviewed
+against the specification, the rest of the plan and the released block's
+RTL, testbench, constraints and flow, by reading only. It gave three
+serious findings, R10 to R12, and three lesser ones, L1 to L3, which are
+listed in the following table.
+
+====  =========================================  ========  ============================================  ==============================================
+ID    Failing case                               Severity  Fix or reason                                 Covered by
+====  =========================================  ========  ============================================  ==============================================
+R10   At 16 cycles a tile the loop from the      high      No register is added in the loop. At          Derivative bench run ``workload`` (16.00
+      read start of tile g - 2 through the                 ``LANES = 4`` the first row of a tile issues  cycles per tile, every level nonzero); make
+      statistics, the trigger and the QP to                only when the QP of the tile before it is     ``late-qp`` (QP late by three cycles: every
+      the read start of tile g takes 30 of 32              due before that row reaches the forward       beat checked with assertions in force, and
+      cycles. One more register makes the QP               array, so a late QP stalls the front end.     the same delay without the hold fires
+      late, and the next tile's first row                  The loop is derived in section 4.6 of the     ``write_after_read``); specification,
+      overwrites a column still to be read.                specification.                                section 4.6.
+R11   The wrapper adds an instance level, so     high      The derivative has its own constraints for    Constraint check on the derivative in CI,
+      the crossing registers and synchronizers             each mode, which read the released files      both modes; ``constraints-selftest`` fails
+      that the released constraints and checks             and answer every inner query under the core   on a misnamed register; sign-off ``sdc``,
+      name match nothing, and the ``pclk`` to              instance with its expected count, and its     ``crossings`` and ``exceptions`` of the
+      ``core_clk`` paths would be timed as                 own check settings.                           derivative (run 15).
+      one-clock paths.
+R12   The freeze guarded only the RTL, while     medium    The released block is frozen as a whole.      Rebuilds with the SHA-256 of the final
+      the released block's outline, names and              The derivative has its own settings file,     database against release 1.0's (runs 13 and
+      paths sit in shared scripts, and source              configuration and Makefile variables. The     16).
+      line attributes move when a line above               released block is judged by the SHA-256 of
+      them moves.                                          its final database after every change to a
+                                                           file that its build reads.
+L1    The plan said the arrays' read selects     low       Plan corrected. The arrays keep their         Cell count by unit at the derivative's first
+      drive twice the bits at four lanes.                  storage and read width, and only the write    synthesis (run 13).
+                                                           side and the statistics adder grow.
+L2    Two four-lane latencies disagreed (68 in   low       The specification states one figure, 69       Derivative bench run ``workload`` (latency
+      the stage table, 72 in the budget), and              cycles after the inverse row pass gained a    checked exactly) and ``bench-x4-check``,
+      the bench checks the latency exactly.                register (section 4.4), and the base beats    which fails when the generated bench differs
+                                                           in flight (69, interface specification        from the generator's output.
+                                                           section 2.6). The bench generator takes
+                                                           both from there.
+L3    The locked pending list holds only the     low       No change. Rows are listed by name under it.  ``signoff lock`` in every CI run.
+      row ``*``, which was read as covering
+      no item.
+====  =========================================  ========  ============================================  ==============================================

@@ -36,10 +36,23 @@ Run   Subject                    Stage       WNS       TNS     Hold    Overflow 
       1.1, commit e8ee81f        extracted                     at FF
 12    trial top against the      trial top   n/a       n/a     n/a     0         0      n/a
       block's own metal
+13    derivative, first          synthesis   n/a       n/a     n/a     n/a       n/a    13,103
+      synthesis, LANES 4
+14    derivative, placement      detailed    +27.1     0       +11.2   n/a       n/a    13,897
+      and long paths             placement
+15    derivative, first full     routed,     +15.8     0       +1.4    0         0      11,333
+      pass, commit 1b1b1e6       extracted                     at FF
+16    released block rebuilt     routed,     +2.9      0       +0.7    0         0      9,416
+      after the derivative,      extracted                     at FF
+      commit 1b1b1e6
 ====  =========================  ==========  ========  ======  ======  ========  =====  =========
 
 Run 01's area is the synthesized area with the macros. Run 02's area is
 from the placement report and leaves the macros out. Run 04's DRC column
 is the router's own count; the sign-off DRC deck was not reached. From run
 05 on the DRC column is the sign-off deck's count of judged markers,
-and the area is the sign-off run's cell area without the macros.
+and the area is the sign-off run's cell area without the macros. Runs 13
+to 15 are of ``tundra_elenc_x4``. Run 13's area is the synthesized area
+with the macros, and run 14's the placement report's with the macros, for
+the settings that the derivative keeps (its first placement read -119.1
+ps).

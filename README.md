@@ -4,10 +4,17 @@ Tundra-ELENC is the HDR enhancement-layer residual encoder of a video
 encoder chip. It predicts the 12-bit HDR layer from the 10-bit base-layer
 reconstruction through an eight-piece curve per component, and codes the
 residual in 8 x 8 tiles: forward DCT, quantization with rate control, and
-the inverse path that gives the reconstruction to the frame writer. It is
-one flat hardened block, `tundra_elenc`, on ASAP7 at 941 ps (1.0625 GHz at
-SS), with seven SRAM macros. The datapath carries `LANES = 2` samples per
-cycle, set from the first synthesis, so a tile takes 32 cycles.
+the inverse path that gives the reconstruction to the frame writer. The
+repository holds two hardened blocks of the same RTL on ASAP7 at 941 ps
+(1.0625 GHz at SS), each with seven SRAM macros:
+
+- `tundra_elenc`, released and signed off, carries `LANES = 2` samples per
+  cycle, set from the first synthesis: one tile every 32 cycles, one 4K120
+  channel.
+- `tundra_elenc_x4`, the four-lane derivative, holds one `tundra_elenc`
+  with `LANES = 4`: one tile every 16 cycles, 4.25 Gsamples/s, one 8K60
+  4:2:2 channel. It has had its first full pass to GDS and sign-off and is
+  not signed off.
 
 ![Final routed layout](doc/layout.png)
 
@@ -19,7 +26,7 @@ with their hatched keep-outs, the reserved M7 channel outlined and hatched
 in red, and every block signal wire on M7 in black. No block wire lies in
 the channel.
 
-## Targets and results
+## Targets and results: tundra_elenc
 
 Release 1.1 is commit e8ee81f. It has the layout of release 1.0 (commit
 2f77a14) and new hand-off views: an abstract that opens the pins and
@@ -33,9 +40,18 @@ as the largest resident set. The record that it wrote equals the committed
 byte. In the same checkout, `signoff run signoff/tundra_elenc.toml
 --release` (`make signoff-full RELEASE=1`) then gave SIGNOFF PASS with
 nothing open, and `make handoff` routed the trial chip top. Later commits
-add the trial top's metal check (run 12) and change records and
-documents. Release 1.0 is built from its own
-commit as before (runs 08 and 09).
+add the trial top's metal check (run 12), records and documents, and the
+derivative. Release 1.0 is built from its own commit as before (runs 08
+and 09).
+
+The released block is frozen as a whole. The derivative's changes to
+files that its build reads (the RTL's `LANES = 4` code, the flow's design
+selection and settings) were each followed by a rebuild, and its final
+database stayed equal to release 1.0's, SHA-256 `38d152dc...` (runs 13
+and 16). Run 16 is one `make signoff THREADS=8` of commit 1b1b1e6 from a
+clean checkout: SIGNOFF PASS, every own check and the models' comparison
+passed, in 55 minutes at 11.6 GB, and the figures equal the committed
+`runs/signoff.csv`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,16 +79,53 @@ commit as before (runs 08 and 09).
 | Trial chip top of two copies, routed from the abstract | no violation, every pin reached, M7 only in the channels | 0 violations, 1,984 pins reached, 256 of 256 bus wires in the channels, no wire within spacing of the block's own metal | 11 and 12, `make trial-top` |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 11 |
 
+## Targets and results: tundra_elenc_x4
+
+The derivative's RTL is frozen at commit 8976f21, and its outline is
+fixed at 210.600 x 140.400 um (29,568 um2) in
+`flow/settings/tundra_elenc_x4.tcl`. The figures below come from run 15:
+`make DESIGN=tundra_elenc_x4 rebuild THREADS=8` of commit 1b1b1e6 (39
+minutes to GDS, 13.1 GB) and `signoff run signoff/tundra_elenc_x4.toml`
+on its layout (14 minutes), which gave SIGNOFF FAIL with two items
+failed: the slew of the scan enable and the missing record row, which a
+`--record` run on the same layout then wrote. It is not signed off.
+
+![Derivative's first routed layout](doc/layout_x4.png)
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 15 |
+| Throughput, sustained, all levels nonzero | one tile per 16 cycles | 16.00 cycles per tile | 15, bench run `workload` |
+| Latency, first input to first reconstructed sample | 80 cycles | 69 cycles | 15, bench run `workload` |
+| Late QP never overwrites the forward array | no corrupted beat | every beat matches with the QP three cycles late; the control without the hold fires `write_after_read` | `make late-qp` |
+| Coverage, all runs | 90% of lines and branches | 100% and 100% | 15 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | 15 |
+| Cell count (estimate) | about 49,000, limit 98,000 | 73,842 at first synthesis, 73,555 frozen, 76,043 placed | 13, 15 |
+| Outline, fixed at RTL freeze | 1.5 : 1 at 47% | 210.600 x 140.400 um, 52.3% placed | 15 |
+| Setup at SS, routed, extracted | >= 0 in both modes | +15.8 ps (`func`), +771.7 ps (`shift`) | 15 |
+| Hold at SS, TT and FF | >= 0 in both modes | +1.4 ps at FF | 15 |
+| Slew, capacitance | 0.32 ns, Liberty limits | **250 pins over at SS, worst 0.55 ns, all on the scan enable (open)** | 15 |
+| Clock pin slew at TT | 60 ps | 29.8 ps | 15 |
+| Port registers' clock skew | 47 ps | 21.3 ps | 15 |
+| Clock arrivals about the mean (own check) | within 47 ps | **two SRAM clock pins at 59.2 ps (open)** | 15 |
+| SLVT share | at most 32% | 13.1% | 15 |
+| Routing, DRC, LVS | no violation, pass | 0 overflow, 0 violations, 0 judged DRC markers, LVS pass | 15 |
+| No block routing on the reserved M7 tracks | none | none of 2,288 M7 shapes in the channel | 15 |
+| Static IR drop | at most 3% per rail | 1.19% VDD, 0.95% VSS | 15 |
+| Power, workload at TT | reported | 77.2 mW (54.1 mW in the SRAMs) | 15 |
+| Own checks | pass | scan shift through 16 chains of 665 to 666 flip-flops, four-state on both netlists, SLVT pass; clocks fails (above) | 15 |
+| Full sign-off | SIGNOFF PASS | **SIGNOFF FAIL: electrical (record written since)** | 15 |
+
 ## Status
 
-Closed:
+Closed, released block `tundra_elenc`:
 
 - Specification with floorplan, power grid and clock sections, interface
   specification, integration notes and review table (`doc/`).
 - Bit-exact reference model and test vectors (`model/`, `tests/cases/`).
 - RTL of every unit at `LANES = 2`, with the `LANES = 4` form kept in each
   unit (`rtl/`). RTL freeze is declared at commit a5dfe53; the outline is
-  fixed in `flow/floorplan.tcl`.
+  fixed in `flow/settings/tundra_elenc.tcl`.
 - The self-checking testbench (`tb/`), with 100% line and branch coverage.
 - Constraints by mode (`constraints/`). In scan shift both clocks are timed
   together in phase, and only the synchronizers' first stages keep a
@@ -103,7 +156,51 @@ Closed:
   clocks, utilization and insertion delay, M7 channel), and each fails on a
   bad input (`make own-checks-selftest`, `make check-m7-selftest`).
 
-Open, and weaknesses found:
+Closed, four-lane derivative `tundra_elenc_x4` (first pass):
+
+- Top module `rtl/tundra_elenc_x4.sv` (one `tundra_elenc` with
+  `LANES = 4`), `design_x4.json`, `signoff/tundra_elenc_x4.toml` with its
+  locked limits, and its own constraints, flow settings and check
+  settings, selected by `make DESIGN=tundra_elenc_x4`. The constraints read
+  the released files and find every inner object under the instance by
+  query; `constraints-selftest` fails on a misnamed register.
+- `LANES = 4` changes: the front end holds the next tile's first row until
+  the current tile's QP is due before that row reaches the forward array
+  (specification, section 4.6), the inverse row pass registers its
+  selected inputs (latency 69 cycles), and the derivative reports ID
+  0x454C0101.
+- The testbench `tb/tundra_elenc_x4_tb.sv`, generated from the locked one
+  by `scripts/gen_x4_bench.tcl` and checked against it in CI; all ten runs
+  pass at 16.00 cycles per tile and 69 cycles of latency; `make late-qp`.
+- First synthesis by unit (run 13), placement and long paths (run 14), and
+  the first full pass to GDS and sign-off in both modes at SS, TT and FF
+  (run 15), with the own checks. RTL freeze at commit 8976f21, outline
+  210.600 x 140.400 um fixed in `flow/settings/tundra_elenc_x4.tcl`.
+
+Open, and weaknesses found, derivative:
+
+- Not signed off. Slew: 250 pins over the limit at SS, all on the scan
+  enable net, because the derivative's flow has no fanout limit (which the
+  arrays' selects needed, run 14) and the repairs after the clock tree hold
+  the scan enable constant. Own clocks check: two SRAM clock pins 59.2 ps
+  from `core_clk`'s mean, against 47 ps. Both stand in `signoff/pending`.
+- Hold at FF has 1.4 ps to spare, setup at SS 15.8 ps.
+- The incremental global route after repair stopped with an edge usage of
+  65535 (GRT-0229) on the derivative, so its flow routes every net again
+  after repair (run 15).
+- The die-area goal of the derivative is not yet in its locked limits, and
+  its hand-off views are not built.
+- Two mutants survive at the derivative's level (`tb/README.rst`, section
+  5.2): a dequantizer saturation bound that no vector reaches, and an APB
+  setup phase in the last cycle of an APB reset. Both need a change to the
+  locked vectors or bench.
+- With the QP three cycles late, the held copy of `make late-qp` keeps
+  every beat but gives 16.49 cycles per tile, as the loop then has no
+  slack; no register may be added in the rate-control loop.
+- The inverse column pass is larger at `LANES = 2` (9,311 cells) than at
+  `LANES = 4` (7,146), because its two-lane form was never reduced.
+
+Open, and weaknesses found, released block:
 
 - Hold at FF has 0.7 ps to spare, on one scan hop between two leaves of
   different latency (`u_dct_row` to `u_transpose_inv`). The flow's own
@@ -166,10 +263,14 @@ The test command, which CI runs, is:
 make ci
 ```
 
-It runs the model's tests and the vector check, the bench, coverage and the
-mutant analysis through `signoff`, and the flow through global placement
-with the constraint, floorplan and `signoff --early` checks, in about 16
-minutes. Other targets:
+It runs the model's tests and the vector check, for each block the bench,
+coverage and the mutant analysis through `signoff`, the derivative's bench
+generator check and selftest and `make late-qp`, and for each block the
+flow through global placement with the constraint, floorplan and
+`signoff --early` checks, and the derivative's constraint selftest, in
+about CITIME minutes. Every target below builds the released block, and
+with `DESIGN=tundra_elenc_x4` the derivative, in folders of its own
+(`build/flow_x4`, `build/signoff_x4`, `build/checks_x4`). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -186,7 +287,10 @@ minutes. Other targets:
 | `make views-update` | `handoff-views`, then the abstract and the models copied to `views/` |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final layout, and their tests on bad inputs |
 | `make scan-hold-report` | hold cells of repair and the clock skew between scan chain neighbours |
-| `make layout-picture` | `doc/layout.png` from the final database |
+| `make layout-picture` | `doc/layout.png` from the final database, `doc/layout_x4.png` for the derivative |
+| `make bench-x4-generate`, `make bench-x4-check`, `make bench-x4-selftest` | writes the derivative's bench from the locked one, checks the committed copy, and tests the generator on bad inputs |
+| `make late-qp` | the derivative with its QP three cycles late, with and without the read start hold, built with assertions |
+| `make constraints-selftest` | the constraint check on a copy of the derivative's constraints with a misnamed register (with `DESIGN=tundra_elenc_x4`) |
 
 `build/` holds every generated file and may be a link to a cache folder.
 
@@ -196,11 +300,11 @@ minutes. Other targets:
 |---|---|
 | `doc/` | specification, interface specification, integration notes, design review |
 | `rtl/` | RTL, one module per file; `rtl/sim/` holds the SRAM simulation models |
-| `tb/` | testbench |
+| `tb/` | testbench, and the derivative's testbench generated from it |
 | `model/` | reference model and vector generator |
-| `tests/` | model tests and generated vector cases |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | flow configuration and stage scripts |
+| `tests/` | model tests, generated vector cases, and the late QP patches (`tests/late_qp/`) |
+| `constraints/` | SDC for the `func` and `shift` modes of each block |
+| `flow/` | flow configuration, stage scripts and each block's settings (`flow/settings/`) |
 | `scripts/` | checks and report scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `views/` | generated abstract and timing models, committed for the rebuilt check |
