@@ -267,8 +267,9 @@ It runs the model's tests and the vector check, for each block the bench,
 coverage and the mutant analysis through `signoff`, the derivative's bench
 generator check and selftest and `make late-qp`, and for each block the
 flow through global placement with the constraint, floorplan and
-`signoff --early` checks, and the derivative's constraint selftest, in
-about CITIME minutes. Every target below builds the released block, and
+`signoff --early` checks, and the derivative's constraint selftest. A dry
+run of commit dcbef3f on a clean clone with an empty home folder took 15
+minutes. Every target below builds the released block, and
 with `DESIGN=tundra_elenc_x4` the derivative, in folders of its own
 (`build/flow_x4`, `build/signoff_x4`, `build/checks_x4`). Other targets:
 
