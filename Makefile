@@ -355,6 +355,7 @@ function-checks:
 
 # the derivative's generated bench and the late QP runs
 include scripts/bench_x4.mk
+include scripts/mutant_tests.mk
 
 # ----------------------------------------------------------------------
 # own checks
