@@ -16,6 +16,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
 # ----------------------------------------------------------------------
+# scan enable
+# ----------------------------------------------------------------------
+# Where the settings ask for it, the scan enable's tree is built here for
+# the loads as placed, and no later repair changes it.
+if {$scan_enable_tree eq "clustered"} {
+  source flow/scan_enable_clustered.tcl
+}
+
+# ----------------------------------------------------------------------
 # repair
 # ----------------------------------------------------------------------
 # The select lines of the transposition and zigzag arrays reach over a

@@ -5,8 +5,9 @@
 # Setup misses left after routing are closed by swapping LVT cells on
 # the failing paths to their SLVT twins. A twin has the same outline and
 # pins, so the routing stays as it is and no net is touched. Repair that
-# adds cells is not done here: routing the repaired nets incrementally
-# failed on this design (run 05).
+# adds cells is not done here for the released block: routing the
+# repaired nets incrementally failed on it (run 05). The derivative adds
+# hold buffers after the swaps (flow/eco_hold.tcl).
 set corners {slow fast}
 source flow/setup.tcl
 
@@ -83,6 +84,11 @@ for {set round 0} {$round < 10} {incr round} {
   }
 }
 puts "ECO: [dict size $swapped] cells swapped to SLVT"
+
+# hold buffers where the settings ask for them
+if {$eco_hold_margin > 0} {
+  source flow/eco_hold.tcl
+}
 
 utl::teeFileBegin $reports/5_3_eco_after.rpt
 report_worst_slack -max

@@ -13,3 +13,13 @@ set max_fanout     32
 
 # repair at global routing reroutes only the nets it changed
 set incremental_repair 1
+
+# SRAM clock buffers hung on the register tree after it is built
+set sram_clock_tree hung
+
+# scan enable split by tile at global placement, then repaired to the
+# fanout limit like any net
+set scan_enable_tree tile
+
+# no hold buffers after routing, only threshold swaps
+set eco_hold_margin 0
