@@ -176,9 +176,11 @@ $(GRT_DB): $(CTS_DB) $(STAMPS)/GRT.sum
 $(ROUTE_DB): $(GRT_DB) $(STAMPS)/DRT.sum
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-# threshold swaps on the extracted routed design
+# hold buffers where the settings ask for them, then threshold swaps,
+# on the extracted routed design
 $(ECO_DB): $(ROUTE_DB) $(STAMPS)/ECO.sum
 	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log
+	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/5_3_hold.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 $(FINAL_DB): $(ECO_DB) $(STAMPS)/FINISH.sum

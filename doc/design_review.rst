@@ -200,3 +200,44 @@ L3    The locked pending list holds only the     low       No change. Rows are l
       row ``*``, which was read as covering
       no item.
 ====  =========================================  ========  ============================================  ==============================================
+
+6 Closure of the four-lane derivative
+=====================================
+
+The derivative's first full pass (run 15) failed sign-off on slew and
+the own clocks check, and its closure (runs 17 and 18) found the further
+classes below. Each class is listed in the following table with the case
+that showed it, its fix and the run or test that covers it.
+
+====  =========================================  ========  ============================================  ==============================================
+ID    Failing case                               Severity  Fix or reason                                 Covered by
+====  =========================================  ========  ============================================  ==============================================
+C1    247 SE pins and three buffers of the       high      The scan enable's tree is built at detailed   Sign-off ``electrical`` at SS, TT and FF
+      scan enable over the 0.32 ns slew limit              placement for the loads as placed (at most    (run 18); worst slew of each class of
+      at SS, worst 0.55 ns (run 15). Without a             24 pins within 30 um under a BUFx6f, trunks   high-fanout net (``scripts/net_class_slew.tcl``,
+      fanout limit, placement's repair left up             whose spans double per level, repeaters       run 18).
+      to 75 pins a buffer, and the repairs                 from the port) and set dont-touch, so no
+      after the clock tree hold the enable                 later repair changes it.
+      constant.
+C2    Two SRAM clock pins 59.2 ps after the      medium    The SRAM clock buffers are placed before the  Own clocks check (runs 17 and 18); spread of
+      core tree's mean at SS (run 15), because             tree is built, and the tree builder balances  the core tree's arrivals against run 15.
+      their buffers were hung on the tree                  them with the register branches.
+      after it was built.
+C3    Hold at SS, TT and FF missed by up to      high      An ECO session adds hold buffers on the       Sign-off ``slack``, both modes, SS, TT and FF
+      10 ps after routing (run 17), on one                 extracted routed layout, with the enable      (run 18).
+      scan input and on 30 shift-mode                      free and the crossings in phase, to a
+      crossings into ``apb_prdata``, where                 margin of 10 ps, and routes the layout
+      global routing had estimated them above              again.
+      6 ps.
+C4    The incremental route after repair at      medium    The derivative routes every net again after   Reproduction on run 15's saved database
+      global routing stops with GRT-0229, an               its repair. The count wraps inside the        (run 17); the setting's reason in the
+      edge usage of 65535 at the left edge of              router, which the design's inputs cannot      derivative's settings file.
+      the east macro column (run 15).                      mend.
+C5    Mutant 1 (dequantizer's lower bound        low       A vector case of the project's own with       ``make mutant-tests`` in CI.
+      read as -32704) survived: no case has a              dequantized DC levels from -32752 to -32704
+      level from -32768 to -32705.                         at QP 0.
+C6    Mutant 98 (``ready_held`` ignored in the   low       An APB testbench of the project's own sets    ``make mutant-tests`` in CI.
+      setup decode) survived: the bench never              up writes from two cycles before to three
+      sets up a transfer in the last cycle of              after the end of the APB reset and checks
+      the APB reset.                                       which take effect.
+====  =========================================  ========  ============================================  ==============================================

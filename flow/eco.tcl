@@ -5,17 +5,18 @@
 # Setup misses left after routing are closed by swapping LVT cells on
 # the failing paths to their SLVT twins. A twin has the same outline and
 # pins, so the routing stays as it is and no net is touched. Repair that
-# adds cells is not done here for the released block: routing the
-# repaired nets incrementally failed on it (run 05). The derivative adds
-# hold buffers after the swaps (flow/eco_hold.tcl).
+# adds cells is not done here: routing the repaired nets incrementally
+# failed on the released block (run 05). Where the settings give a hold
+# margin, the swaps start from the layout that eco_hold.tcl repaired.
 set corners {slow fast}
 source flow/setup.tcl
 
-read_db $results/5_2_route.odb
+set eco_input [expr {$eco_hold_margin > 0 ? "5_3_1_hold" : "5_2_route"}]
+read_db $results/$eco_input.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 foreach corner $corners {
-  read_spef -corner $corner $results/5_2_route.spef
+  read_spef -corner $corner $results/$eco_input.spef
 }
 
 set block   [ord::get_db_block]
@@ -84,11 +85,6 @@ for {set round 0} {$round < 10} {incr round} {
   }
 }
 puts "ECO: [dict size $swapped] cells swapped to SLVT"
-
-# hold buffers where the settings ask for them
-if {$eco_hold_margin > 0} {
-  source flow/eco_hold.tcl
-}
 
 utl::teeFileBegin $reports/5_3_eco_after.rpt
 report_worst_slack -max

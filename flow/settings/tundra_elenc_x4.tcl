@@ -41,5 +41,6 @@ set scan_enable_tree clustered
 # After routing, one scan input and the shift mode's in-phase crossings
 # from the register file to apb_prdata came out 7 to 10 ps short of hold
 # (run 17), where global routing had estimated them above 6 ps. The ECO
-# adds hold buffers on the extracted layout up to this margin, in ps.
-set eco_hold_margin 5
+# adds hold buffers on the extracted layout up to this margin, in ps,
+# and then routes the layout again, which moves hold by a few ps.
+set eco_hold_margin 10
