@@ -45,6 +45,9 @@ Run   Subject                    Stage       WNS       TNS     Hold    Overflow 
 16    released block rebuilt     routed,     +2.9      0       +0.7    0         0      9,416
       after the derivative,      extracted                     at FF
       commit 1b1b1e6
+17    derivative, scan enable,   routed,     +8.6      0       -3.8    0         0      11,370
+      SRAM clocks, hold after    extracted                     at FF
+      routing, commit f341d83
 ====  =========================  ==========  ========  ======  ======  ========  =====  =========
 
 Run 01's area is the synthesized area with the macros. Run 02's area is
