@@ -48,6 +48,8 @@ Run   Subject                    Stage       WNS       TNS     Hold    Overflow 
 17    derivative, scan enable,   routed,     +8.6      0       -3.8    0         0      11,370
       SRAM clocks, hold after    extracted                     at FF
       routing, commit f341d83
+18    derivative signed off,     routed,     +6.6      0       +7.8    0         0      11,379
+      commit c7565fb             extracted                     at FF
 ====  =========================  ==========  ========  ======  ======  ========  =====  =========
 
 Run 01's area is the synthesized area with the macros. Run 02's area is

@@ -16,16 +16,16 @@ tundra_elenc,timed_endpoints,39896
 tundra_elenc,wire_length_um,376415
 tundra_elenc_x4,bench_cycles_per_tile,16
 tundra_elenc_x4,bench_latency_cycles,69
-tundra_elenc_x4,cell_area_um2,11333.4
+tundra_elenc_x4,cell_area_um2,11379
 tundra_elenc_x4,core_area_um2,28070.6
 tundra_elenc_x4,die_area_um2,29568.2
 tundra_elenc_x4,excepted_endpoints,866
 tundra_elenc_x4,exceptions,22
-tundra_elenc_x4,hold_slack_ns,0.001402
+tundra_elenc_x4,hold_slack_ns,0.007799
 tundra_elenc_x4,max_delays_ns,0.941
 tundra_elenc_x4,period_ns,0.941
-tundra_elenc_x4,power_mw,77.1808
-tundra_elenc_x4,setup_slack_ns,0.015752
+tundra_elenc_x4,power_mw,77.3589
+tundra_elenc_x4,setup_slack_ns,0.006608
 tundra_elenc_x4,synth_cells,73555
 tundra_elenc_x4,timed_endpoints,44640
-tundra_elenc_x4,wire_length_um,439507
+tundra_elenc_x4,wire_length_um,440032
