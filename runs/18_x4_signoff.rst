@@ -127,6 +127,17 @@ reserved channel``. Against run 15, the core tree's skew fell from 99.5 to
 port registers' skew is 14.6 ps of 47 ps. The layout picture
 ``doc/layout_x4.png`` is this run's.
 
+Each own check was then seen to fail on a bad input made from this run's
+layout, with ``make DESIGN=tundra_elenc_x4 own-checks-selftest
+check-m7-selftest``::
+
+   PASS clocks-selftest: the moved register was found
+   PASS four_state-selftest: the unknown src_ready was found
+   PASS scan_shift-gate-selftest: the clock gate that does not open in shift was found
+   PASS scan_shift-selftest: the swapped flops were found
+   PASS vt_share-selftest: the SLVT excess was found
+   M7 channel check rejected the wire in the channel
+
 6 Not checked
 =============
 

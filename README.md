@@ -13,8 +13,8 @@ repository holds two hardened blocks of the same RTL on ASAP7 at 941 ps
   channel.
 - `tundra_elenc_x4`, the four-lane derivative, holds one `tundra_elenc`
   with `LANES = 4`: one tile every 16 cycles, 4.25 Gsamples/s, one 8K60
-  4:2:2 channel. It has had its first full pass to GDS and sign-off and is
-  not signed off.
+  4:2:2 channel. It gives SIGNOFF PASS in both modes at SS, TT and FF
+  (run 18).
 
 ![Final routed layout](doc/layout.png)
 
@@ -83,38 +83,38 @@ passed, in 55 minutes at 11.6 GB, and the figures equal the committed
 
 The derivative's RTL is frozen at commit 8976f21, and its outline is
 fixed at 210.600 x 140.400 um (29,568 um2) in
-`flow/settings/tundra_elenc_x4.tcl`. The figures below come from run 15:
-`make DESIGN=tundra_elenc_x4 rebuild THREADS=8` of commit 1b1b1e6 (39
-minutes to GDS, 13.1 GB) and `signoff run signoff/tundra_elenc_x4.toml`
-on its layout (14 minutes), which gave SIGNOFF FAIL with two items
-failed: the slew of the scan enable and the missing record row, which a
-`--record` run on the same layout then wrote. It is not signed off.
+`flow/settings/tundra_elenc_x4.tcl`. The figures below come from run 18:
+`make DESIGN=tundra_elenc_x4 rebuild THREADS=8` of commit c7565fb (56
+minutes to GDS, 15.5 GB) and `signoff run signoff/tundra_elenc_x4.toml
+--record` on its layout (15 minutes, 8.9 GB), which gave SIGNOFF PASS
+with nothing pending. Run 15 was its first full pass, and run 17 the pass
+that fixed the scan enable and the SRAM clocks.
 
-![Derivative's first routed layout](doc/layout_x4.png)
+![Derivative's final routed layout](doc/layout_x4.png)
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 15 |
-| Throughput, sustained, all levels nonzero | one tile per 16 cycles | 16.00 cycles per tile | 15, bench run `workload` |
-| Latency, first input to first reconstructed sample | 80 cycles | 69 cycles | 15, bench run `workload` |
+| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 18 |
+| Throughput, sustained, all levels nonzero | one tile per 16 cycles | 16.00 cycles per tile | 18, bench run `workload` |
+| Latency, first input to first reconstructed sample | 80 cycles | 69 cycles | 18, bench run `workload` |
 | Late QP never overwrites the forward array | no corrupted beat | every beat matches with the QP three cycles late; the control without the hold fires `write_after_read` | `make late-qp` |
-| Coverage, all runs | 90% of lines and branches | 100% and 100% | 15 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | 15 |
-| Cell count (estimate) | about 49,000, limit 98,000 | 73,842 at first synthesis, 73,555 frozen, 76,043 placed | 13, 15 |
-| Outline, fixed at RTL freeze | 1.5 : 1 at 47% | 210.600 x 140.400 um, 52.3% placed | 15 |
-| Setup at SS, routed, extracted | >= 0 in both modes | +15.8 ps (`func`), +771.7 ps (`shift`) | 15 |
-| Hold at SS, TT and FF | >= 0 in both modes | +1.4 ps at FF | 15 |
-| Slew, capacitance | 0.32 ns, Liberty limits | **250 pins over at SS, worst 0.55 ns, all on the scan enable (open)** | 15 |
-| Clock pin slew at TT | 60 ps | 29.8 ps | 15 |
-| Port registers' clock skew | 47 ps | 21.3 ps | 15 |
-| Clock arrivals about the mean (own check) | within 47 ps | **two SRAM clock pins at 59.2 ps (open)** | 15 |
-| SLVT share | at most 32% | 13.1% | 15 |
-| Routing, DRC, LVS | no violation, pass | 0 overflow, 0 violations, 0 judged DRC markers, LVS pass | 15 |
-| No block routing on the reserved M7 tracks | none | none of 2,288 M7 shapes in the channel | 15 |
-| Static IR drop | at most 3% per rail | 1.19% VDD, 0.95% VSS | 15 |
-| Power, workload at TT | reported | 77.2 mW (54.1 mW in the SRAMs) | 15 |
-| Own checks | pass | scan shift through 16 chains of 665 to 666 flip-flops, four-state on both netlists, SLVT pass; clocks fails (above) | 15 |
-| Full sign-off | SIGNOFF PASS | **SIGNOFF FAIL: electrical (record written since)** | 15 |
+| Coverage, all runs | 90% of lines and branches | 100% and 100% | 18 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors killed by `make mutant-tests` | 18 |
+| Cell count (estimate) | about 49,000, limit 98,000 | 73,842 at first synthesis, 73,555 frozen, 76,080 placed | 13, 18 |
+| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 29,569 um2 | 210.600 x 140.400 um (29,568 um2), 52.4% placed | 18 |
+| Setup at SS, routed, extracted | >= 0 in both modes | +6.6 ps (`func`), +771 ps (`shift`) | 18 |
+| Hold at SS, TT and FF | >= 0 in both modes | +7.8 ps at FF, +8.7 at TT, +9.6 at SS | 18 |
+| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.308 ns at SS (an array select), scan enable 0.129 ns | 18 |
+| Clock pin slew at TT | 60 ps | 36.9 ps | 18 |
+| Port registers' clock skew | 47 ps | 14.6 ps | 18 |
+| Clock arrivals about the mean (own check) | within 47 ps | 40.4 ps, skew 67.1 ps | 18 |
+| SLVT share | at most 32% | 13.0% | 18 |
+| Routing, DRC, LVS | no violation, pass | 0 overflow, 0 violations, 0 judged DRC markers, LVS pass | 18 |
+| No block routing on the reserved M7 tracks | none | none in the channel | 18 |
+| Static IR drop | at most 3% per rail | 1.16% | 18 |
+| Power, workload at TT | reported | 77.4 mW (54.1 mW in the SRAMs) | 18 |
+| Own checks | pass | scan shift through 16 chains of 665 to 666 flip-flops, four-state on both netlists, SLVT share, clocks, M7 channel | 18 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, nothing pending | 18 |
 
 ## Status
 
@@ -156,7 +156,7 @@ Closed, released block `tundra_elenc`:
   clocks, utilization and insertion delay, M7 channel), and each fails on a
   bad input (`make own-checks-selftest`, `make check-m7-selftest`).
 
-Closed, four-lane derivative `tundra_elenc_x4` (first pass):
+Closed, four-lane derivative `tundra_elenc_x4`:
 
 - Top module `rtl/tundra_elenc_x4.sv` (one `tundra_elenc` with
   `LANES = 4`), `design_x4.json`, `signoff/tundra_elenc_x4.toml` with its
@@ -171,29 +171,36 @@ Closed, four-lane derivative `tundra_elenc_x4` (first pass):
   0x454C0101.
 - The testbench `tb/tundra_elenc_x4_tb.sv`, generated from the locked one
   by `scripts/gen_x4_bench.tcl` and checked against it in CI; all ten runs
-  pass at 16.00 cycles per tile and 69 cycles of latency; `make late-qp`.
-- First synthesis by unit (run 13), placement and long paths (run 14), and
-  the first full pass to GDS and sign-off in both modes at SS, TT and FF
-  (run 15), with the own checks. RTL freeze at commit 8976f21, outline
-  210.600 x 140.400 um fixed in `flow/settings/tundra_elenc_x4.tcl`.
+  pass at 16.00 cycles per tile and 69 cycles of latency; `make late-qp`;
+  `make mutant-tests`, which kills the two mutants that the sign-off
+  mutant check leaves (a vector case in `tests/mutant_cases` and an APB
+  reset testbench in `tests/apb_reset`).
+- Sign-off: SIGNOFF PASS in both modes at SS, TT and FF with nothing
+  pending (run 18), with the record in `runs/signoff.csv`. The own checks
+  pass and each fails on a bad input.
+- Closure (runs 17 and 18): the scan enable's tree is built at detailed
+  placement for its loads and kept dont-touch; the SRAM clock buffers are
+  placed before the tree is built, so the tree builder balances them; an
+  ECO session adds hold buffers on the extracted routed layout and routes
+  it again, ahead of the threshold swaps. How each class of high-fanout net
+  is built, with its worst slew, is in `runs/18_x4_signoff.rst`.
 
 Open, and weaknesses found, derivative:
 
-- Not signed off. Slew: 250 pins over the limit at SS, all on the scan
-  enable net, because the derivative's flow has no fanout limit (which the
-  arrays' selects needed, run 14) and the repairs after the clock tree hold
-  the scan enable constant. Own clocks check: two SRAM clock pins 59.2 ps
-  from `core_clk`'s mean, against 47 ps. Both stand in `signoff/pending`.
-- Hold at FF has 1.4 ps to spare, setup at SS 15.8 ps.
-- The incremental global route after repair stopped with an edge usage of
-  65535 (GRT-0229) on the derivative, so its flow routes every net again
-  after repair (run 15).
-- The die-area goal of the derivative is not yet in its locked limits, and
-  its hand-off views are not built.
-- Two mutants survive at the derivative's level (`tb/README.rst`, section
-  5.2): a dequantizer saturation bound that no vector reaches, and an APB
-  setup phase in the last cycle of an APB reset. Both need a change to the
-  locked vectors or bench.
+- The last commit's clean-checkout rebuild of the derivative is the
+  release run; run 18 was made in the development checkout.
+- The array selects come within 12 ps of the slew limit at SS (0.308 ns).
+- Hold at FF has 7.8 ps to spare, setup at SS 6.6 ps. The hold session
+  routes every net again, because routing only the changed nets stopped
+  with DRT-1231 on an untouched pin (run 17).
+- The incremental global route after repair stops with GRT-0229 (an edge
+  usage of 65535 at the left edge of the east macro column, run 17), so
+  the derivative's flow routes every net again after repair.
+- The hand-off views of the derivative are not yet built.
+- The sign-off mutant check still counts two survivors (29 of 30 and 19
+  of 20), since it runs only the bench's ten runs; `make mutant-tests`
+  kills both, and its selftest was run by hand (`tb/README.rst`,
+  section 5.2).
 - With the QP three cycles late, the held copy of `make late-qp` keeps
   every beat but gives 16.49 cycles per tile, as the loop then has no
   slack; no register may be added in the rate-control loop.
@@ -291,6 +298,7 @@ with `DESIGN=tundra_elenc_x4` the derivative, in folders of its own
 | `make layout-picture` | `doc/layout.png` from the final database, `doc/layout_x4.png` for the derivative |
 | `make bench-x4-generate`, `make bench-x4-check`, `make bench-x4-selftest` | writes the derivative's bench from the locked one, checks the committed copy, and tests the generator on bad inputs |
 | `make late-qp` | the derivative with its QP three cycles late, with and without the read start hold, built with assertions |
+| `make mutant-tests`, `make mutant-tests-selftest` | the derivative's two sign-off mutant survivors, each patched into a copy of `rtl/` and killed by its own test; the selftest checks that inert patches are reported as survivors |
 | `make constraints-selftest` | the constraint check on a copy of the derivative's constraints with a misnamed register (with `DESIGN=tundra_elenc_x4`) |
 
 `build/` holds every generated file and may be a link to a cache folder.
@@ -303,7 +311,7 @@ with `DESIGN=tundra_elenc_x4` the derivative, in folders of its own
 | `rtl/` | RTL, one module per file; `rtl/sim/` holds the SRAM simulation models |
 | `tb/` | testbench, and the derivative's testbench generated from it |
 | `model/` | reference model and vector generator |
-| `tests/` | model tests, generated vector cases, and the late QP patches (`tests/late_qp/`) |
+| `tests/` | model tests, generated vector cases, the late QP patches (`tests/late_qp/`), and the mutant tests (`tests/mutants/`, `tests/mutant_cases/`, `tests/apb_reset/`) |
 | `constraints/` | SDC for the `func` and `shift` modes of each block |
 | `flow/` | flow configuration, stage scripts and each block's settings (`flow/settings/`) |
 | `scripts/` | checks and report scripts |
