@@ -11,17 +11,20 @@ BUILD       = build
 
 # make DESIGN=tundra_elenc_x4 builds the four-lane derivative in folders
 # of its own. Its synthesis settings extend the released block's, and
-# its constraints read the released ones under the core instance.
+# its constraints read the released ones under the core instance, so
+# its hand-off gets a plain SDC of each mode written by the timer.
 DESIGN     ?= tundra_elenc
 ifeq ($(DESIGN),tundra_elenc)
   DESIGN_TAG     =
   DESIGN_CONFIGS = flow/config.mk
   FUNC_SDCS      = constraints/tundra_elenc_func.sdc
+  HANDOFF_SDC    = source
 else ifeq ($(DESIGN),tundra_elenc_x4)
   DESIGN_TAG     = _x4
   DESIGN_CONFIGS = flow/config.mk flow/config_x4.mk
   FUNC_SDCS      = constraints/tundra_elenc_x4_func.sdc constraints/tundra_elenc_x4_core.sdc \
                    constraints/tundra_elenc_func.sdc
+  HANDOFF_SDC    = plain
 else
   $(error DESIGN is tundra_elenc or tundra_elenc_x4, not $(DESIGN))
 endif

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 # Run as: TRIAL_LEF=abstract.lef TRIAL_DIR=folder openroad -exit -no_init -threads 4 flow/trial_top.tcl
+set design   [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "tundra_elenc"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lef      $::env(TRIAL_LEF)
 set folder   $::env(TRIAL_DIR)
@@ -11,9 +12,9 @@ file mkdir $folder
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $lef
 set db     [ord::get_db]
-set master [$db findMaster tundra_elenc]
+set master [$db findMaster $design]
 if {$master eq "NULL"} {
-  error "no tundra_elenc in $lef"
+  error "no $design in $lef"
 }
 set dbu     [[$db getTech] getDbUnitsPerMicron]
 set block_w [expr {[$master getWidth] / double($dbu)}]
@@ -32,14 +33,17 @@ proc dbu {microns} {
 # the upper copy's 34 south wires and their pins, 3.3 um at every other
 # M5 track. The east margin holds the lower copy's 110 north wires and
 # their pins, 10.6 um at every other M5 track. At most 144 wires run
-# sideways through the gap, which M4 and M6 carry in 3.9 um, half of it.
+# sideways through the gap, which M4 and M6 carry in 3.9 um. The copies
+# stand a whole number of rows apart with at least 7 um between them,
+# 64 rows for tundra_elenc.
 set x_grid        0.96
 set y_grid        2.16
+set min_gap       7.0
 set west_margin   [expr {6 * $x_grid}]
 set east_margin   [expr {13 * $x_grid}]
 set south_margin  [expr {2 * $y_grid}]
 set north_margin  [expr {2 * $y_grid}]
-set block_step    [expr {64 * $y_grid}]
+set block_step    [expr {ceil(($block_h + $min_gap) / $y_grid) * $y_grid}]
 set gap           [expr {$block_step - $block_h}]
 
 set die_w [expr {$west_margin + $block_w + $east_margin}]
@@ -105,11 +109,15 @@ foreach inst [$block getInsts] {
 # frame-memory bus
 # ----------------------------------------------------------------------
 # 256 nets from the north edge to the south edge on every fourth M7 track
-# of the reserved channel. The first and last tracks of the channel lie
-# 16 nm from the obstruction beside it and are left out.
+# of the reserved channel, the middle third of the block's width with
+# both edges halfway between tracks, as the floorplan reserves it. The
+# first and last tracks of the channel lie 16 nm from the obstruction
+# beside it and are left out.
 set m7_pitch      0.064
-set channel_x0    65.456
-set channel_x1    130.928
+set m7_offset     0.016
+set channel_x0    [expr {$m7_offset + round(($block_w / 3 - $m7_offset) / $m7_pitch) * $m7_pitch - $m7_pitch / 2}]
+set channel_x1    [expr {$m7_offset + round((2 * $block_w / 3 - $m7_offset) / $m7_pitch) * $m7_pitch - $m7_pitch / 2}]
+puts [format "trial top: channel x %.3f to %.3f um in the block" $channel_x0 $channel_x1]
 set first_track   [expr {$channel_x0 + $m7_pitch / 2 + $m7_pitch}]
 set bus_width     256
 set bus_step      4

@@ -3,6 +3,7 @@
 # abstract_access.py    opens the abstract's obstructions at signal pins
 # ----------------------------------------------------------------------
 
+import math
 import re
 import sys
 
@@ -184,6 +185,7 @@ def read_metal(path, size, pins, dbu):
     # chip's wire joins it; the router finds no access to a pin that its
     # own wire, obstructed, abuts.
     metal = {}
+    pieces = {}
     with open(path) as handle:
         for number, line in enumerate(handle):
             words = line.split()
@@ -199,12 +201,33 @@ def read_metal(path, size, pins, dbu):
                 grow = int(round(KEEPOUT_UM[layer] * dbu))
                 shape -= kdb.Region(kdb.Box(*pin["shapes"][0][1]).enlarged(grow, grow))
             metal.setdefault(layer, kdb.Region()).insert(shape)
+            pieces.setdefault(layer, []).append((shape, net, min(x1 - x0, y1 - y0)))
     if not metal:
         fail(f"no shapes in {path}")
-    return metal
+    return metal, pieces
 
 
-def cut(obstructions, holes, pins, size, metal):
+def pin_ends(pins, size, layer):
+    # each signal pin's end on the outline, where the chip's wire joins it
+    ends = []
+    for name in sorted(pins):
+        pin = pins[name]
+        if pin["use"] in SUPPLY_USES or pin["shapes"][0][0] != layer:
+            continue
+        x0, y0, x1, y1 = box = pin["shapes"][0][1]
+        edge = pin_edge(name, box, size)
+        ends.append((name, {"west": (x0, y0, x0, y1), "east": (x1, y0, x1, y1),
+                            "south": (x0, y0, x1, y0), "north": (x0, y1, x1, y1)}[edge]))
+    return ends
+
+
+def distance(first, second):
+    dx = max(0, second[0] - first[2], first[0] - second[2])
+    dy = max(0, second[1] - first[3], first[1] - second[3])
+    return math.hypot(dx, dy)
+
+
+def cut(obstructions, holes, pins, size, metal, pieces, dbu):
     cut_layers = {}
     for layer, hole in sorted(holes.items()):
         if layer not in obstructions:
@@ -223,24 +246,44 @@ def cut(obstructions, holes, pins, size, metal):
             if pin["use"] not in SUPPLY_USES and pin["shapes"][0][0] == layer:
                 pin_region.insert(kdb.Box(*pin["shapes"][0][1]))
         kept = (metal.get(layer, kdb.Region()) & hole) - pin_region
-        after = (before - hole) + kept
+
+        # Kept metal merges into the wide obstruction, from which the chip
+        # keeps the wide-metal spacing. Where that spacing would reach
+        # another pin's end on the edge, the pin could not be joined,
+        # though the block's wire there needs only the spacing of its own
+        # width. Such a shape is obstructed at its own width instead.
+        grow = int(round(KEEPOUT_UM[layer] * dbu))
+        ends = pin_ends(pins, size, layer)
+        narrow = kdb.Region()
+        narrow_boxes = set()
+        for shape, net, width in pieces.get(layer, []):
+            piece = (shape & hole) - pin_region
+            if piece.is_empty():
+                continue
+            for box in rectangles(piece):
+                if any(name != net and distance(box, end) < grow for name, end in ends):
+                    narrow_boxes.add((width, box))
+                    narrow.insert(kdb.Box(*box))
+        after = (before - hole) + (kept - narrow)
         after.merge()
+        obstructed = (after + narrow).merged()
 
         # Every pin must be open on its own layer, from the edge inwards.
         for name in sorted(pins):
             pin = pins[name]
             if pin["use"] in SUPPLY_USES or pin["shapes"][0][0] != layer:
                 continue
-            if not (after & kdb.Region(kdb.Box(*pin["shapes"][0][1]))).is_empty():
+            if not (obstructed & kdb.Region(kdb.Box(*pin["shapes"][0][1]))).is_empty():
                 fail(f"pin {name} is still under the {layer} obstruction")
 
         # nothing but the keep-outs is opened, and no metal but the pins
-        opened = before - after
+        opened = before - obstructed
         if not (opened - hole).is_empty():
             fail(f"{layer}: the cut opens more than the pin keep-outs")
         if not (opened & metal.get(layer, kdb.Region())).is_empty():
             fail(f"{layer}: the cut opens block metal of another net than the pin's")
-        cut_layers[layer] = (rectangles(after), before.area() - after.area(), kept.area())
+        cut_layers[layer] = (rectangles(after), before.area() - obstructed.area(), kept.area(),
+                             sorted(narrow_boxes))
     return cut_layers
 
 
@@ -263,6 +306,11 @@ def write_abstract(lines, obs_lines, cut_layers, dbu, keepout_text):
             if layer in cut_layers:
                 for x0, y0, x1, y1 in cut_layers[layer][0]:
                     out.append("     RECT  " + " ".join(format_um(value, dbu) for value in (x0, y0, x1, y1)) + " ;")
+                narrow = cut_layers[layer][3]
+                for width in sorted({width for width, _ in narrow}):
+                    out.append(f"    LAYER {layer} DESIGNRULEWIDTH {format_um(width, dbu)} ;")
+                    for _, box in (item for item in narrow if item[0] == width):
+                        out.append("     RECT  " + " ".join(format_um(value, dbu) for value in box) + " ;")
             continue
         if inside and words and words[0] == "RECT" and layer in cut_layers:
             continue
@@ -277,21 +325,25 @@ def main():
         lines = source.read().rstrip("\n").split("\n")
 
     dbu, macro, size, pins, obstructions, obs_lines = read_abstract(lines)
-    metal = read_metal(sys.argv[2], size, pins, dbu)
+    metal, pieces = read_metal(sys.argv[2], size, pins, dbu)
     holes, counts = keepouts(pins, size, dbu)
-    cut_layers = cut(obstructions, holes, pins, size, metal)
+    cut_layers = cut(obstructions, holes, pins, size, metal, pieces, dbu)
 
     keepout_text = "# M4 and M5 are open {} um around each signal pin, but over other nets.".format(
         " and ".join(sorted({format_um(int(round(KEEPOUT_UM[layer] * dbu)), dbu) for layer in cut_layers})))
+    if any(narrow for _, _, _, narrow in cut_layers.values()):
+        keepout_text += ("\n# Their metal near a pin's end on the edge is obstructed at its own width"
+                         "\n# (DESIGNRULEWIDTH), so that the chip can join the pin.")
     text = write_abstract(lines, obs_lines, cut_layers, dbu, keepout_text)
     with open(sys.argv[3], "w") as target:
         target.write(text)
 
     for (edge, layer), count in sorted(counts.items()):
         print(f"abstract: {count:4d} pins on the {edge:5s} edge, {layer}")
-    for layer, (boxes, opened, kept) in sorted(cut_layers.items()):
+    for layer, (boxes, opened, kept, narrow) in sorted(cut_layers.items()):
         print(f"abstract: {layer} obstruction in {len(boxes)} rectangles, {opened / dbu / dbu:.4f} um2 opened, "
-              f"{kept / dbu / dbu:.4f} um2 of block metal kept obstructed in the keep-outs")
+              f"{kept / dbu / dbu:.4f} um2 of block metal kept obstructed in the keep-outs, "
+              f"{len(narrow)} rectangles of it near a pin's end at their own width")
     print(f"abstract: {macro} written to {sys.argv[3]}")
 
 

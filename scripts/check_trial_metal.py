@@ -16,6 +16,7 @@ import klayout.db as kdb
 import odb
 
 SPACING_NM = {"M4": 24, "M5": 24}
+DESIGN     = os.environ.get("DESIGN", "tundra_elenc")
 
 
 def fail(message):
@@ -47,7 +48,7 @@ if not metal:
 placed = {layer: [] for layer in SPACING_NM}
 copies = 0
 for inst in block.getInsts():
-    if inst.getMaster().getName() != "tundra_elenc":
+    if inst.getMaster().getName() != DESIGN:
         continue
     copies += 1
     origin_x, origin_y = inst.getOrigin()

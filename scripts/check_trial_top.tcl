@@ -170,19 +170,28 @@ verdict [expr {[llength $missed] == 0 && $warnings == 0 && $iterm_count > 0}] ac
 # ----------------------------------------------------------------------
 # The technology sets USEMINSPACING OBS OFF, so a wire keeps the spacing
 # of wide metal from an obstruction, or the minimum spacing on M2 and M3,
-# which have no wide-metal rule. The detailed router waives obstructions
-# where they cover the block's own pins, so it is measured here.
+# which have no wide-metal rule. An obstruction with a design rule width
+# of the layer's minimum width keeps the layer's minimum spacing. The
+# detailed router waives obstructions where they cover the block's own
+# pins, so it is measured here.
 set clearance {M2 0.018 M3 0.018 M4 0.072 M5 0.072 M6 0.072 M7 0.072}
 set obstructions {}
 foreach inst [$block getInsts] {
   lassign [$inst getOrigin] origin_x origin_y
   foreach box [[$inst getMaster] getObstructions] {
-    set layer [[$box getTechLayer] getName]
-    if {[dict exists $clearance $layer]} {
-      dict lappend obstructions $layer [list [$inst getName] \
-        [expr {[$box xMin] + $origin_x}] [expr {[$box yMin] + $origin_y}] \
-        [expr {[$box xMax] + $origin_x}] [expr {[$box yMax] + $origin_y}]]
+    set tech_layer [$box getTechLayer]
+    set layer      [$tech_layer getName]
+    if {![dict exists $clearance $layer]} {
+      continue
     }
+    set space [expr {round([dict get $clearance $layer] * $dbu)}]
+    set width [$box getDesignRuleWidth]
+    if {$width >= 0 && $width <= [$tech_layer getWidth]} {
+      set space [$tech_layer getSpacing]
+    }
+    dict lappend obstructions $layer [list [$inst getName] \
+      [expr {[$box xMin] + $origin_x}] [expr {[$box yMin] + $origin_y}] \
+      [expr {[$box xMax] + $origin_x}] [expr {[$box yMax] + $origin_y}] $space]
   }
 }
 
@@ -194,9 +203,8 @@ foreach net [$block getNets] {
     if {![dict exists $obstructions $layer]} {
       continue
     }
-    set space [expr {round([dict get $clearance $layer] * $dbu)}]
     foreach obstruction [dict get $obstructions $layer] {
-      lassign $obstruction name ox0 oy0 ox1 oy1
+      lassign $obstruction name ox0 oy0 ox1 oy1 space
       set dx [expr {max(0, $ox0 - $sx1, $sx0 - $ox1)}]
       set dy [expr {max(0, $oy0 - $sy1, $sy0 - $oy1)}]
       if {$dx * $dx + $dy * $dy < $space * $space} {
@@ -204,7 +212,7 @@ foreach net [$block getNets] {
         if {[llength $near_nets] < 10 && [$net getName] ni $near_nets} {
           lappend near_nets [$net getName]
           puts [format "  %s of %s closer than %.3f um to the obstruction of %s at x %.3f, y %.3f um" \
-                  $layer [$net getName] [dict get $clearance $layer] $name \
+                  $layer [$net getName] [expr {$space / double($dbu)}] $name \
                   [expr {$sx0 / double($dbu)}] [expr {$sy0 / double($dbu)}]]
         }
         break
@@ -218,14 +226,19 @@ verdict [expr {$near_shapes == 0 && [dict size $obstructions] > 0}] clearance \
 # ----------------------------------------------------------------------
 # M7 over the blocks
 # ----------------------------------------------------------------------
-# The reserved channel of each copy, as the integration notes give it.
-set channel_x0 [expr {round(65.456 * $dbu)}]
-set channel_x1 [expr {round(130.928 * $dbu)}]
-set outlines {}
+# The reserved channel of each copy: the middle third of the block's
+# width, with both edges halfway between M7 tracks, as the floorplan
+# reserves it.
+set m7_pitch  0.064
+set m7_offset 0.016
+set outlines  {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend outlines [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set block_w [expr {[[$inst getMaster] getWidth] / double($dbu)}]
 }
+set channel_x0 [expr {round(($m7_offset + round(($block_w / 3 - $m7_offset) / $m7_pitch) * $m7_pitch - $m7_pitch / 2) * $dbu)}]
+set channel_x1 [expr {round(($m7_offset + round((2 * $block_w / 3 - $m7_offset) / $m7_pitch) * $m7_pitch - $m7_pitch / 2) * $dbu)}]
 
 set m7_shapes 0
 set m7_misses 0

@@ -114,18 +114,22 @@ if {$step eq "block"} {
 # top of the model
 # ----------------------------------------------------------------------
 # The top's ports join the block's pins one to one. The Liberty names
-# each bit as a pin, so the top's buses are rebuilt from the names.
+# each bit as a pin, so the top's buses are rebuilt from the names, and
+# the block's cell is the one that it holds.
 set model    $::env(COMPARE_MODEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_[string toupper $tag]_nldm_220122.lib.gz
 read_liberty $model
 
+set cells      {}
 set widths     {}
 set directions {}
 set pin        ""
 set lib_file   [open $model]
 foreach line [split [read $lib_file] "\n"] {
-  if {[regexp {^\s*pin\("([^"\[]+)(?:\[(\d+)\])?"\)} $line -> pin index]} {
+  if {[regexp {^\s*cell\s*\("([^"]+)"\)} $line -> cell]} {
+    lappend cells $cell
+  } elseif {[regexp {^\s*pin\("([^"\[]+)(?:\[(\d+)\])?"\)} $line -> pin index]} {
     set bit [expr {$index eq "" ? -1 : $index}]
     if {![dict exists $widths $pin] || [dict get $widths $pin] < $bit} {
       dict set widths $pin $bit
@@ -136,6 +140,9 @@ foreach line [split [read $lib_file] "\n"] {
   }
 }
 close $lib_file
+if {[llength $cells] != 1} {
+  error "expected one cell in $model, found [llength $cells]"
+}
 
 set top     $work/views_top_$tag.v
 set verilog [open $top w]
@@ -146,7 +153,7 @@ dict for {pin high} $widths {
   puts $verilog "  [dict get $directions $pin] $range$pin;"
   lappend connections ".$pin\($pin\)"
 }
-puts $verilog "  tundra_elenc u_block ([join $connections {, }]);"
+puts $verilog "  [lindex $cells 0] u_block ([join $connections {, }]);"
 puts $verilog "endmodule"
 close $verilog
 read_verilog $top

@@ -2,8 +2,9 @@
 # handoff.mk    hand-off views, sign-off excerpts and their checks
 # ----------------------------------------------------------------------
 
-# Included from the Makefile, which sets BUILD, FLOW_BUILD, RESULTS, GDS,
-# FINAL_DB, LOGS and OPENROAD. The views need the final database, so in a
+# Included from the Makefile, which sets DESIGN, HANDOFF_SDC, BUILD,
+# FLOW_BUILD, RESULTS, GDS, FINAL_DB, LOGS and OPENROAD. Every file is
+# named after DESIGN. The views need the final database, so in a
 # clean checkout make handoff builds the layout first, and the excerpts
 # need the full sign-off run, which it runs when none is there. Stages are
 # redone only when their inputs' content changes. RESULTS=DIR points the
@@ -22,12 +23,28 @@ HANDOFF_WORK     = $(FLOW_BUILD)/handoff
 HANDOFF_INPUTS   = $(FINAL_DB) $(RESULTS)/6_final.spef $(RESULTS)/6_final.v $(GDS)
 HANDOFF_RUN      = HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_RESULTS=$(RESULTS) \
                    $(OPENROAD) flow/handoff.tcl
+HANDOFF_MODES    = func shift
 
 .PHONY: handoff-inputs handoff-views
 handoff-inputs: $(if $(filter command line,$(origin RESULTS)),,$(GDS))
 	for file in $(HANDOFF_INPUTS); do \
 	  test -f $$file || { echo "hand-off: missing $$file"; exit 1; }; \
 	done
+
+# The constraints of each mode go first, since the timing models are
+# written from the functional one. HANDOFF_SDC in the Makefile says how:
+# the released block's are handed over as they stand, and the
+# derivative's, which read the released ones through Tcl procedures,
+# are written out plain by the timer from the final netlist.
+define handoff_sdc_source
+cp $(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN)_$(mode).sdc) $(HANDOFF)/
+endef
+
+define handoff_sdc_plain
+for mode in $(HANDOFF_MODES); do \
+  HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_sdc_$$mode.log; \
+done
+endef
 
 # Each timing model is written without the derates, timed against the
 # layout at every signal port, and given the port's margin: setup at SS,
@@ -42,6 +59,7 @@ handoff-views: handoff-inputs
 	EDGE_DB=$(FINAL_DB) EDGE_OUT=$(HANDOFF_WORK)/edge_shapes.txt \
 	  openroad -python -exit scripts/edge_shapes.py 2>&1 | tee $(LOGS)/7_handoff_edge.log
 	HANDOFF_VIEW=lef  $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_lef.log
+	$(handoff_sdc_$(HANDOFF_SDC))
 	for corner in slow:ss fast:ff; do \
 	  IFS=: read corner tag <<< "$$corner"; \
 	  HANDOFF_VIEW=$$corner $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/7_handoff_$$tag.log; \
@@ -49,17 +67,16 @@ handoff-views: handoff-inputs
 	    $(OPENROAD) scripts/compare_views.tcl > $(LOGS)/7_compare_block_$$tag.log 2>&1 || \
 	    { tail -5 $(LOGS)/7_compare_block_$$tag.log; exit 1; }; \
 	  $(COMPARE_RUN) COMPARE_STEP=model COMPARE_CORNER=$$corner \
-	    COMPARE_MODEL=$(HANDOFF_WORK)/tundra_elenc_$${tag}_plain.lib COMPARE_MARGINS=$(COMPARE_WORK)/margins_$$tag.txt \
+	    COMPARE_MODEL=$(HANDOFF_WORK)/$(DESIGN)_$${tag}_plain.lib COMPARE_MARGINS=$(COMPARE_WORK)/margins_$$tag.txt \
 	    $(STA) scripts/compare_views.tcl > $(LOGS)/7_margins_$$tag.log 2>&1 || \
 	    { tail -5 $(LOGS)/7_margins_$$tag.log; exit 1; }; \
-	  python3 scripts/model_margins.py $(HANDOFF_WORK)/tundra_elenc_$${tag}_plain.lib \
-	    $(COMPARE_WORK)/margins_$$tag.txt $(HANDOFF)/tundra_elenc_$$tag.lib; \
+	  python3 scripts/model_margins.py $(HANDOFF_WORK)/$(DESIGN)_$${tag}_plain.lib \
+	    $(COMPARE_WORK)/margins_$$tag.txt $(HANDOFF)/$(DESIGN)_$$tag.lib; \
 	done
-	cp $(GDS) $(HANDOFF)/tundra_elenc.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/tundra_elenc.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/tundra_elenc_ss.spef
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/tundra_elenc_ff.spef
-	cp constraints/tundra_elenc_func.sdc constraints/tundra_elenc_shift.sdc $(HANDOFF)/
+	cp $(GDS) $(HANDOFF)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN)_ss.spef
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN)_ff.spef
 	ls -l $(HANDOFF)
 
 # ----------------------------------------------------------------------
@@ -92,7 +109,7 @@ handoff-compare: handoff-signoff-run
 	for corner in slow:ss:SS fast:ff:FF; do \
 	  IFS=: read corner tag upper <<< "$$corner"; \
 	  test -f $(COMPARE_WORK)/block_$$tag.txt || { echo "no block timing of $$tag, run make handoff-views"; exit 1; }; \
-	  $(COMPARE_RUN) COMPARE_STEP=model COMPARE_CORNER=$$corner COMPARE_MODEL=$(HANDOFF)/tundra_elenc_$$tag.lib \
+	  $(COMPARE_RUN) COMPARE_STEP=model COMPARE_CORNER=$$corner COMPARE_MODEL=$(HANDOFF)/$(DESIGN)_$$tag.lib \
 	    $(COMPARE_SIGNOFF) $(STA) scripts/compare_views.tcl > $(COMPARE_WORK)/model_$$tag.txt 2>&1 || failed=1; \
 	  grep -q '^PASS views_' $(COMPARE_WORK)/model_$$tag.txt || failed=1; \
 	done; \
@@ -104,7 +121,7 @@ handoff-compare-selftest: handoff-signoff-run
 	for corner in slow:ss:SS fast:ff:FF; do \
 	  IFS=: read corner tag upper <<< "$$corner"; \
 	  if $(COMPARE_RUN) COMPARE_STEP=model COMPARE_CORNER=$$corner \
-	       COMPARE_MODEL=$(HANDOFF_WORK)/tundra_elenc_$${tag}_plain.lib \
+	       COMPARE_MODEL=$(HANDOFF_WORK)/$(DESIGN)_$${tag}_plain.lib \
 	       $(COMPARE_SIGNOFF) $(STA) scripts/compare_views.tcl > $(COMPARE_WORK)/selftest_$$tag.txt 2>&1; then \
 	    echo "the comparison passed the $$tag model without margins"; exit 1; \
 	  fi; \
@@ -113,16 +130,72 @@ handoff-compare-selftest: handoff-signoff-run
 	echo "the comparison rejected both models without margins"
 
 # ----------------------------------------------------------------------
+# constraints against their source
+# ----------------------------------------------------------------------
+# The plain SDC of each mode must time the final layout as the flow's
+# own constraints do in OpenROAD on the database, both with SS and FF
+# loaded: the same constraints held by the timer and every path end with
+# the same check, startpoint and slack to 0.001 ps. OpenSTA alone then
+# reads the plain file with the netlist. It orders the graph apart and
+# may keep another of two paths a few fs apart, so its ends must have
+# the same checks, with slacks within STA_TOLERANCE ps. The selftest
+# moves one input's budget by 1 ps in a copy of the functional file,
+# and the comparison must fail on it.
+SDC_COMPARE      = $(HANDOFF_WORK)/sdc_compare
+SDC_COMPARE_RUN  = SDC_RESULTS=$(RESULTS)
+STA_TOLERANCE    = 0.01
+
+# sdc_compare MODE, FILE, TOOL, NAME, REFERENCE: one session, its lines in
+# SDC_COMPARE/NAME.log
+define sdc_compare
+$(SDC_COMPARE_RUN) SDC_MODE=$(1) SDC_FILE=$(2) SDC_OUT=$(SDC_COMPARE)/$(4) $(if $(5),SDC_REFERENCE=$(SDC_COMPARE)/$(5)) \
+  $(3) scripts/compare_sdc.tcl > $(SDC_COMPARE)/$(4).log 2>&1
+endef
+
+.PHONY: handoff-sdc-compare handoff-sdc-compare-selftest
+handoff-sdc-compare: handoff-inputs
+	test "$(HANDOFF_SDC)" = plain || { echo "$(DESIGN) hands over its constraints as they stand"; exit 1; }
+	mkdir -p $(SDC_COMPARE)
+	failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  test -f $(HANDOFF)/$(DESIGN)_$$mode.sdc || { echo "no $(HANDOFF)/$(DESIGN)_$$mode.sdc, run make handoff-views"; exit 1; }; \
+	  $(call sdc_compare,$$mode,constraints/$(DESIGN)_$$mode.sdc,$(OPENROAD),source_$$mode) || \
+	    { tail -5 $(SDC_COMPARE)/source_$$mode.log; exit 1; }; \
+	  $(call sdc_compare,$$mode,$(HANDOFF)/$(DESIGN)_$$mode.sdc,$(OPENROAD),plain_$$mode,source_$$mode) || failed=1; \
+	  $(call sdc_compare,$$mode,$(HANDOFF)/$(DESIGN)_$$mode.sdc,SDC_TOLERANCE=$(STA_TOLERANCE) $(STA),plain_sta_$$mode,source_$$mode) || \
+	    failed=1; \
+	done; \
+	for name in $(foreach mode,$(HANDOFF_MODES),source_$(mode) plain_$(mode) plain_sta_$(mode)); do \
+	  grep -h -E '^(PASS|FAIL|held|openroad|sta|  )' $(SDC_COMPARE)/$$name.log || echo "FAIL $$name no result line"; \
+	done | tee $(SDC_COMPARE)/summary.txt; \
+	test $$(grep -c '^PASS sdc_' $(SDC_COMPARE)/summary.txt) -eq $$(( 2 * $(words $(HANDOFF_MODES)) )) || failed=1; \
+	exit $$failed
+
+handoff-sdc-compare-selftest: handoff-inputs
+	test -f $(SDC_COMPARE)/source_func/ends.txt || { echo "no source timing, run make handoff-sdc-compare"; exit 1; }
+	mkdir -p $(SDC_COMPARE)/altered
+	sed -E '/ -max .*\[get_ports \{src_valid\}\]$$/ s/^set_input_delay 470\.000 /set_input_delay 469.000 /' \
+	  $(HANDOFF)/$(DESIGN)_func.sdc > $(SDC_COMPARE)/altered/$(DESIGN)_func.sdc
+	test $$(diff $(HANDOFF)/$(DESIGN)_func.sdc $(SDC_COMPARE)/altered/$(DESIGN)_func.sdc | grep -c '^>') -eq 1
+	if $(call sdc_compare,func,$(SDC_COMPARE)/altered/$(DESIGN)_func.sdc,SDC_TOLERANCE=$(STA_TOLERANCE) $(STA),altered_func,source_func); then \
+	  echo "the comparison passed an SDC with one input budget moved by 1 ps"; exit 1; \
+	fi
+	grep -E '^(FAIL sdc_|  )' $(SDC_COMPARE)/altered_func.log
+	echo "the comparison rejected the SDC with the src_valid budget moved by 1 ps"
+
+# ----------------------------------------------------------------------
 # hand-off
 # ----------------------------------------------------------------------
-# views, then what needs the sign-off run, which is looked for first, and
-# the trial chip top
+# views, then what needs the sign-off run, which is looked for first, the
+# plain constraints against their source, and the trial chip top
 .PHONY: handoff
 handoff: handoff-inputs handoff-signoff-run
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-reports
 	$(MAKE) --no-print-directory handoff-compare
 	$(MAKE) --no-print-directory handoff-compare-selftest
+	$(if $(filter plain,$(HANDOFF_SDC)),$(MAKE) --no-print-directory handoff-sdc-compare)
+	$(if $(filter plain,$(HANDOFF_SDC)),$(MAKE) --no-print-directory handoff-sdc-compare-selftest)
 	$(MAKE) --no-print-directory trial-top
 	$(MAKE) --no-print-directory trial-top-selftest
 
@@ -131,7 +204,7 @@ handoff: handoff-inputs handoff-signoff-run
 # ----------------------------------------------------------------------
 # The abstract and the Liberty models are committed in views/ from a
 # fresh build, and sign-off's rebuilt check holds them to it.
-VIEWS            = tundra_elenc.lef tundra_elenc_ss.lib tundra_elenc_ff.lib
+VIEWS            = $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib
 
 .PHONY: views-update
 views-update: handoff-views
@@ -146,8 +219,8 @@ views-update: handoff-views
 # the routed database, and print one PASS or FAIL line each. The router
 # runs on four threads beside the flow's own runs.
 TRIAL            = $(BUILD)/trial_top$(DESIGN_TAG)
-TRIAL_LEF       ?= $(HANDOFF)/tundra_elenc.lef
-TRIAL_UNCUT_LEF ?= $(HANDOFF_WORK)/tundra_elenc_uncut.lef
+TRIAL_LEF       ?= $(HANDOFF)/$(DESIGN).lef
+TRIAL_UNCUT_LEF ?= $(HANDOFF_WORK)/$(DESIGN)_uncut.lef
 TRIAL_OPENROAD   = openroad -exit -no_init -threads 4
 TRIAL_TAGS       = drc access clearance m7 bus
 
