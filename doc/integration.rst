@@ -24,9 +24,10 @@ and the timing models carry port margins (section 11). Runs 10, 11 and 16
 rebuilt the same database.
 
 The four-lane derivative ``tundra_elenc_x4`` has the same ports, pin
-edges, clocks and rules in an outline of 210.600 x 140.400 um. It has had
-its first full pass (run 15) and is not signed off, so no views of it are
-handed over yet, and these notes describe ``tundra_elenc`` alone.
+edges, clocks and rules in an outline of 210.600 x 140.400 um. It is
+signed off (run 18) and handed over with views of its own in release 2.0.
+Sections 1 to 13 describe ``tundra_elenc``, and section 14 gives what
+differs for the derivative.
 
 Both copies are placed in R0. The outline is not a whole number of M5 or
 M7 pitches, so in a mirrored or rotated orientation the pins and the tracks
@@ -446,3 +447,130 @@ shapes too close).
 
 The trial top judges routing only. No DRC deck was run on the top merged
 with the block's GDS, and the top was not timed.
+
+14 Four-lane derivative
+=======================
+
+14.1 Block
+----------
+
+``tundra_elenc_x4`` is a second hardened macro of the same RTL with
+``LANES = 4``: one tile every 16 cycles, one 8K60 4:2:2 channel. It has
+the ports, protocols, register map, clocks, resets, scan ports and rules
+of ``tundra_elenc``, and sections 1 to 13 hold for it except where this
+section differs. Its figures come from the final layout of run 18
+(SHA-256 ``19c481427bf5de6e...``) and its full sign-off run, and the
+release run of release 2.0 rebuilt that layout from a clean checkout.
+The differences from the released block are given in the following
+table, with their reasons.
+
+==============================  =====================  =====================  ==================================================
+Item                            ``tundra_elenc``       ``tundra_elenc_x4``    Reason
+==============================  =====================  =====================  ==================================================
+Samples per cycle               2                      4                      the derivative's throughput
+Tile period, latency            32 and 105 cycles      16 and 69 cycles       four lanes; the inverse row pass registers its
+                                                                              selected inputs (one cycle)
+``ID`` register                 0x454C0100             0x454C0101             interface specification, section 3.2
+Outline                         196.452 x 130.950 um   210.600 x 140.400 um   the same floorplan rule at 73,555 cells
+Reserved M7 channel             x 65.456 to 130.928    x 70.192 to 140.400    the middle third of the width in both
+Scan chains                     16 x 587               16 x 665 or 666        more registers
+Scan enable tree                split by tile, fanout  own tree, dont-touch   no fanout limit in the derivative (run 14), so
+                                limit 32                                      the enable got a tree of its own (run 17)
+SRAM clock buffers              hung on a leaf         balanced by the tree   run 15 had two SRAM pins 59 ps late
+Hold after routing              none added             85 delay cells         run 17's routed hold misses
+==============================  =====================  =====================  ==================================================
+
+The RTL's units, the SRAM macros and their wrappers, the constraints'
+budgets and exceptions, and every port's edge and layer are the same.
+
+14.2 Pins and outline
+---------------------
+
+The pins are grouped on the edges as given in the following table. The
+north group spans the reserved channel, as in the released block, and
+the abstract opens M4 and M5 for 72 nm around each pin (section 2).
+
+==========================================  ======  =====  =====  ==================
+Ports                                       Edge    Layer  Pins   Span
+==========================================  ======  =====  =====  ==================
+``src_*``, ``base_*``                       west    M4     96     y 65.388 to 74.604
+``coef_*``, ``rec_*``                       east    M4     128    y 64.716 to 77.004
+``apb_*``, ``pclk``, ``presetn``,           north   M5     110    x 87.660 to 159.660
+``bits_*``, ``core_clk``, ``core_rst_n``
+``scan_*``, ``test_mode``                   south   M5     34     x 22.572 to 113.772
+==========================================  ======  =====  =====  ==================
+
+The reserved M7 channel runs the full height from x 70.192 to 140.400 um
+and holds no block shape on M7 (run 18). The supply pins are 19 VDD and
+19 VSS straps on M9, 1.6 um wide at a pitch of 10.8 um, from y 2.151 to
+138.249 um, VDD from x 5.36 um and VSS from x 3.36 um.
+
+14.3 Port timing, clocks and scan
+---------------------------------
+
+The port budgets of section 7 hold unchanged, in both modes, and count
+from the mean clock arrival at the block's registers, which run 18's
+sign-off measured as given in the following table. The port registers lie
+within 14.6 ps of their clock's mean.
+
+=============  ========  ========  ========
+Clock          SS        TT        FF
+=============  ========  ========  ========
+``core_clk``   304.8 ps  223.5 ps  178.1 ps
+``pclk``       335.7 ps  247.8 ps  196.2 ps
+=============  ========  ========  ========
+
+At SS the ``core_clk`` sinks arrive from 278.1 to 345.2 ps, within 40.4 ps
+of the mean, and the seven SRAM clock pins lie among them. Clock pin slew
+at TT is 36.9 ps. The ``pclk`` tree is again brought to ``core_clk``'s
+latency at FF by a chain at its root, for the shift mode.
+
+The derivative has 16 scan chains of 665 or 666 flip-flops, 10,650 in
+all, from ``scan_in[i]`` to ``scan_out[i]`` on the south edge, listed with
+their clocks and parity in ``tundra_elenc_x4_scan_chains.txt``. The rules
+of section 9 hold.
+
+14.4 Latency and the frame writer
+---------------------------------
+
+The latency from beat 0 of a tile on both inputs to beat 0 of its
+reconstruction is 69 ``core_clk`` cycles (bench run ``workload`` of run
+18), the same for every tile when the inputs keep up and ``rec_ready`` is
+high. Without stalls at most 69 base beats are accepted and not yet
+delivered, and with stalls at most 128, so the frame writer's delay line
+of 128 beats (section 8) serves both blocks.
+
+14.5 Power and SRAMs
+--------------------
+
+The workload takes 77.4 mW at TT, 54.1 mW of it in the seven SRAMs
+(sign-off of run 18, SRAM power from their Liberty views only). The
+static IR drop inside the block is 1.16% (8.1 mV) on the worse rail, with every M9 strap held
+at the supply, which leaves the chip 1.84% of the 3% budget. The macros
+are the released block's: six ``fakeregfile_128x64``, four in the
+corners and two at x 143.370 um (south) and x 161.676 um (north), and one
+``fakeram7_64x256`` (the curve store) at x 30.510 um, y 90.720 um, each
+with a 10 um keep-out.
+
+14.6 Views
+----------
+
+``make DESIGN=tundra_elenc_x4 handoff-views`` writes the derivative's
+views to ``build/handoff_x4`` under its own name
+(``tundra_elenc_x4.gds``, ``.lef``, ``_ss.lib``, ``_ff.lib``, ``.v``,
+``_ss.spef``, ``_ff.spef``, ``_func.sdc``, ``_shift.sdc`` and
+``_scan_chains.txt``), as section 10 gives them for the released block.
+The abstract and the models are committed in ``views/``. The constraints
+of each mode are one plain SDC file that the timer writes from the
+derivative's own constraints. It names the derivative's objects under
+``u_core``, needs no procedure of the project, and counts the port
+budgets from one register clock pin a mode (``-reference_pin``) that lies
+within 0.8 ps of its clock's mean arrival. Timed with it, the final layout
+gives every path end and slack of the source constraints (run 19).
+
+The timing models keep the port margins of section 11. Against run 18's
+sign-off no signal port reads better than sign-off by more than 0.2 ps,
+setup at SS over 343 ports and hold at FF over 341, with a median
+pessimism of 0.2 ps (run 19). A trial chip top of two copies, with the
+M7 bus through both channels, was routed from the abstract in the release
+run (run 20).
