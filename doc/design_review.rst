@@ -241,3 +241,33 @@ C6    Mutant 98 (``ready_held`` ignored in the   low       An APB testbench of t
       sets up a transfer in the last cycle of              after the end of the APB reset and checks
       the APB reset.                                       which take effect.
 ====  =========================================  ========  ============================================  ==============================================
+
+7 Hand-off of the derivative
+============================
+
+Building the derivative's views (runs 19 and 20) gave the findings in the
+following table.
+
+====  =========================================  ========  ============================================  ==============================================
+ID    Failing case                               Severity  Fix or reason                                 Covered by
+====  =========================================  ========  ============================================  ==============================================
+V1    The derivative's constraints call the      high      The timer writes one plain SDC of each mode   ``make handoff-sdc-compare`` in both modes,
+      project's Tcl procedures, so no other                from them, naming the derivative's own        read by OpenROAD and by OpenSTA alone; its
+      timer can read them as handed over.                  objects, and the final layout is timed with   selftest fails on a budget moved by 1 ps
+                                                           both forms and compared end by end.           (run 19).
+V2    The comparison failed on identical files   low       The comparison's timer runs on one thread.    ``make handoff-sdc-compare`` (run 19).
+      on four threads: the search kept either
+      of two paths 0.005 ps apart.
+V3    The plain file has one reference pin a     low       Accepted and stated. Each pin lies within     Run 19; integration notes, section 14.6.
+      mode, while sign-off picks one at each               0.8 ps of its clock's mean, and port paths
+      corner.                                              moved by under 1 ps.
+V4    On run 15's layout the trial top could     medium    Kept block metal that lies closer than the    ``make trial-top``, clearance and metal
+      not join ``coef_ready`` and                          wide spacing to another pin on the edge is    checks, and ``trial-top-selftest`` (runs 19
+      ``coef_data[12]``: a block wire 24 nm                written as an obstruction of its own width    and 20); the released abstract is unchanged.
+      beside them was merged into the wide                 (``DESIGNRULEWIDTH 0.024``).
+      obstruction, which asks 72 nm.
+V5    In shift mode OpenSTA passes no clock      low       Stated as a limit of that timer. Sign-off     Run 19.
+      edge through a clock gate whose SE is                times them.
+      held at 1, so the registers behind the
+      gates are untimed outside sign-off.
+====  =========================================  ========  ============================================  ==============================================
