@@ -573,4 +573,6 @@ sign-off no signal port reads better than sign-off by more than 0.2 ps,
 setup at SS over 343 ports and hold at FF over 341, with a median
 pessimism of 0.2 ps (run 19). A trial chip top of two copies, with the
 M7 bus through both channels, was routed from the abstract in the release
-run (run 20).
+run with no violation, every one of 1,984 pins reached, all 256 bus wires
+in the channels and no wire within spacing of the block's own metal near
+its pins (run 20).

@@ -50,6 +50,13 @@ Run   Subject                    Stage       WNS       TNS     Hold    Overflow 
       routing, commit f341d83
 18    derivative signed off,     routed,     +6.6      0       +7.8    0         0      11,379
       commit c7565fb             extracted                     at FF
+19    derivative's views and     routed,     +6.6      0       +7.8    0         0      11,379
+      plain SDC                  extracted                     at FF
+20    release run of release     routed,     +2.9      0       +0.7    0         0      9,416
+      2.0, commit 2c09aa7,       extracted                     at FF
+      ``tundra_elenc``
+20    the same,                  routed,     +6.6      0       +7.8    0         0      11,379
+      ``tundra_elenc_x4``        extracted                     at FF
 ====  =========================  ==========  ========  ======  ======  ========  =====  =========
 
 Run 01's area is the synthesized area with the macros. Run 02's area is

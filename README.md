@@ -26,95 +26,106 @@ with their hatched keep-outs, the reserved M7 channel outlined and hatched
 in red, and every block signal wire on M7 in black. No block wire lies in
 the channel.
 
+## Release 2.0
+
+Release 2.0 is commit 2c09aa7 and carries both blocks: `tundra_elenc`
+with the layout and views of releases 1.0 and 1.1, and the four-lane
+derivative `tundra_elenc_x4` with views of its own. Run 20 is its release
+run: in one clean checkout of commit 2c09aa7, with `build/` an empty link
+to a cache folder and an empty home folder, `make signoff THREADS=8
+RECORD=1` ran for each block side by side, then `signoff run ...
+--release` and the rest of `make handoff` (the models' comparison, the
+derivative's SDC comparison and the trial chip tops). The records that
+the runs wrote equal the committed `runs/signoff.csv`. Later commits add
+records and documents only.
+
 ## Targets and results: tundra_elenc
 
-Release 1.1 is commit e8ee81f. It has the layout of release 1.0 (commit
-2f77a14) and new hand-off views: an abstract that opens the pins and
-timing models with port margins. The figures below come from run 11: one
-`make signoff THREADS=8 RECORD=1` of commit e8ee81f in a clean checkout,
-with `build/` an empty link to a cache folder and an empty home folder. It
+The figures below come from run 20. The released block's `make signoff`
 built the layout from synthesis, gave SIGNOFF PASS and passed every own
-check and the models' comparison in 55 min 53 s on 8 threads, with 11.5 GB
-as the largest resident set. The record that it wrote equals the committed
-`runs/signoff.csv`, and its final database equals release 1.0's byte for
-byte. In the same checkout, `signoff run signoff/tundra_elenc.toml
---release` (`make signoff-full RELEASE=1`) then gave SIGNOFF PASS with
-nothing open, and `make handoff` routed the trial chip top. Later commits
-add the trial top's metal check (run 12), records and documents, and the
-derivative. Release 1.0 is built from its own commit as before (runs 08
-and 09).
+check and the models' comparison in 56 min 52 s on 8 threads beside the
+derivative's run, with 11.4 GB as the largest resident set. Its final
+database equals release 1.0's byte for byte. The figures equal those of
+run 11, the release run of release 1.1 (commit e8ee81f). Release 1.0 is
+built from its own commit as before (runs 08 and 09).
 
 The released block is frozen as a whole. The derivative's changes to
 files that its build reads (the RTL's `LANES = 4` code, the flow's design
-selection and settings) were each followed by a rebuild, and its final
-database stayed equal to release 1.0's, SHA-256 `38d152dc...` (runs 13
-and 16). Run 16 is one `make signoff THREADS=8` of commit 1b1b1e6 from a
-clean checkout: SIGNOFF PASS, every own check and the models' comparison
-passed, in 55 minutes at 11.6 GB, and the figures equal the committed
-`runs/signoff.csv`.
+selection and settings, and in the derivative's closure the scan enable
+tree, the SRAM clock branches and the hold session as settings that the
+released block leaves off) were each followed by a rebuild, and its final
+database stayed equal to release 1.0's, SHA-256 `38d152dc...`: runs 13
+and 16, rebuilds of commits f341d83 and c7565fb (runs 17 and 18), and the
+release run 20.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 11 |
-| Throughput, sustained, all levels nonzero | one tile per 32 cycles at LANES = 2 | 32 cycles per tile | 11, bench run `workload` |
-| Latency, first input to first reconstructed sample | five tile periods, 160 cycles at LANES = 2 | 105 cycles | 11, bench run `workload` |
-| Coverage, all runs | 90% of lines and branches | 100% and 100%, 3 exclusions with reasons | 11 |
-| Mutants | 85% of 30 and 70% of 20 | 28 of 30 and 18 of 20 | 11 |
-| Cell count (estimate) | about 49,000 | 60,763 synthesized, 63,380 placed with scan, clock and hold cells | 11 |
-| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 25,726 um2 | 196.452 x 130.950 um (25,725 um2), 52.4% placed | 11 |
-| Setup at SS, routed, extracted | >= 0 in both modes | +2.9 ps (`func`), +796 ps (`shift`) | 11 |
-| Hold at SS, TT and FF, routed, extracted | >= 0 in both modes | +0.7 ps at FF, in `func` and `shift` | 11 |
-| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.267 ns at SS | 11 |
-| Clock pin slew at TT | 60 ps | 36.2 ps, none over | 11 |
-| Port registers' clock skew | 47 ps | 15.2 ps | 11 |
-| SLVT share | at most 32% | 13.7% | 11, `make vt-share` |
-| Routing | no overflow, no violation | 0 overflow, 0 violations, no open or short | 11 |
-| No block routing on the reserved M7 tracks | none | none of 2,014 M7 shapes lies in the channel | 11, `make check-m7-channel` |
-| LVS (metal traced to every pin) | pass | pass | 11 |
-| Static IR drop | at most 3% per rail | 1.18% VDD, 0.91% VSS | 11 |
-| DRC | no class of error beyond a stock block's | 0 judged markers | 11 |
-| Power, workload at TT | reported | 74.7 mW (54.1 mW in the SRAMs) | 11 |
-| Hand-off views | equal to the rebuilt ones | equal (`rebuilt` check) | 11 |
-| Timing models against sign-off, every signal port | no port better by more than 1 ps | worst -0.2 ps, median 0.2 ps pessimistic, setup at SS (343 ports) and hold at FF (341) | 11, `make handoff-compare` |
-| Trial chip top of two copies, routed from the abstract | no violation, every pin reached, M7 only in the channels | 0 violations, 1,984 pins reached, 256 of 256 bus wires in the channels, no wire within spacing of the block's own metal | 11 and 12, `make trial-top` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 11 |
+| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 20 |
+| Throughput, sustained, all levels nonzero | one tile per 32 cycles at LANES = 2 | 32 cycles per tile | 20, bench run `workload` |
+| Latency, first input to first reconstructed sample | five tile periods, 160 cycles at LANES = 2 | 105 cycles | 20, bench run `workload` |
+| Coverage, all runs | 90% of lines and branches | 100% and 100%, 3 exclusions with reasons | 20 |
+| Mutants | 85% of 30 and 70% of 20 | 28 of 30 and 18 of 20 | 20 |
+| Cell count (estimate) | about 49,000 | 60,763 synthesized, 63,380 placed with scan, clock and hold cells | 20 |
+| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 25,726 um2 | 196.452 x 130.950 um (25,725 um2), 52.4% placed | 20 |
+| Setup at SS, routed, extracted | >= 0 in both modes | +2.9 ps (`func`), +796 ps (`shift`) | 20 |
+| Hold at SS, TT and FF, routed, extracted | >= 0 in both modes | +0.7 ps at FF, in `func` and `shift` | 20 |
+| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.267 ns at SS | 20 |
+| Clock pin slew at TT | 60 ps | 36.2 ps, none over | 20 |
+| Port registers' clock skew | 47 ps | 15.2 ps | 20 |
+| SLVT share | at most 32% | 13.7% | 20, `make vt-share` |
+| Routing | no overflow, no violation | 0 overflow, 0 violations, no open or short | 20 |
+| No block routing on the reserved M7 tracks | none | none of 2,014 M7 shapes lies in the channel | 20, `make check-m7-channel` |
+| LVS (metal traced to every pin) | pass | pass | 20 |
+| Static IR drop | at most 3% per rail | 1.18% VDD, 0.91% VSS | 20 |
+| DRC | no class of error beyond a stock block's | 0 judged markers | 20 |
+| Power, workload at TT | reported | 74.7 mW (54.1 mW in the SRAMs) | 20 |
+| Hand-off views | equal to the rebuilt ones | equal (`rebuilt` check) | 20 |
+| Timing models against sign-off, every signal port | no port better by more than 1 ps | worst -0.2 ps, median 0.2 ps pessimistic, setup at SS (343 ports) and hold at FF (341) | 20, `make handoff-compare` |
+| Trial chip top of two copies, routed from the abstract | no violation, every pin reached, M7 only in the channels | 0 violations, 1,984 pins reached, 256 of 256 bus wires in the channels, no wire within spacing of the block's own metal | 12 and 20, `make trial-top` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 20 |
 
 ## Targets and results: tundra_elenc_x4
 
 The derivative's RTL is frozen at commit 8976f21, and its outline is
 fixed at 210.600 x 140.400 um (29,568 um2) in
-`flow/settings/tundra_elenc_x4.tcl`. The figures below come from run 18:
-`make DESIGN=tundra_elenc_x4 rebuild THREADS=8` of commit c7565fb (56
-minutes to GDS, 15.5 GB) and `signoff run signoff/tundra_elenc_x4.toml
---record` on its layout (15 minutes, 8.9 GB), which gave SIGNOFF PASS
-with nothing pending. Run 15 was its first full pass, and run 17 the pass
-that fixed the scan enable and the SRAM clocks.
+`flow/settings/tundra_elenc_x4.tcl`. Its layout was closed in run 18
+(commit c7565fb, 56 minutes to GDS at 15.5 GB, sign-off 15 minutes). The
+figures below come from run 20, the release run of release 2.0, whose
+`make DESIGN=tundra_elenc_x4 signoff THREADS=8 RECORD=1` rebuilt the same
+final database (SHA-256 `19c481427bf5de6e...`) from a clean checkout and
+gave SIGNOFF PASS with nothing pending, and `--release` after it. Run 15
+was its first full pass, and run 17 the pass that fixed the scan enable
+and the SRAM clocks.
 
 ![Derivative's final routed layout](doc/layout_x4.png)
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 18 |
-| Throughput, sustained, all levels nonzero | one tile per 16 cycles | 16.00 cycles per tile | 18, bench run `workload` |
-| Latency, first input to first reconstructed sample | 80 cycles | 69 cycles | 18, bench run `workload` |
+| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 20 |
+| Throughput, sustained, all levels nonzero | one tile per 16 cycles | 16.00 cycles per tile | 20, bench run `workload` |
+| Latency, first input to first reconstructed sample | 80 cycles | 69 cycles | 20, bench run `workload` |
 | Late QP never overwrites the forward array | no corrupted beat | every beat matches with the QP three cycles late; the control without the hold fires `write_after_read` | `make late-qp` |
-| Coverage, all runs | 90% of lines and branches | 100% and 100% | 18 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors killed by `make mutant-tests` | 18 |
-| Cell count (estimate) | about 49,000, limit 98,000 | 73,842 at first synthesis, 73,555 frozen, 76,080 placed | 13, 18 |
-| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 29,569 um2 | 210.600 x 140.400 um (29,568 um2), 52.4% placed | 18 |
-| Setup at SS, routed, extracted | >= 0 in both modes | +6.6 ps (`func`), +771 ps (`shift`) | 18 |
-| Hold at SS, TT and FF | >= 0 in both modes | +7.8 ps at FF, +8.7 at TT, +9.6 at SS | 18 |
-| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.308 ns at SS (an array select), scan enable 0.129 ns | 18 |
-| Clock pin slew at TT | 60 ps | 36.9 ps | 18 |
-| Port registers' clock skew | 47 ps | 14.6 ps | 18 |
-| Clock arrivals about the mean (own check) | within 47 ps | 40.4 ps, skew 67.1 ps | 18 |
-| SLVT share | at most 32% | 13.0% | 18 |
-| Routing, DRC, LVS | no violation, pass | 0 overflow, 0 violations, 0 judged DRC markers, LVS pass | 18 |
-| No block routing on the reserved M7 tracks | none | none in the channel | 18 |
-| Static IR drop | at most 3% per rail | 1.16% | 18 |
-| Power, workload at TT | reported | 77.4 mW (54.1 mW in the SRAMs) | 18 |
-| Own checks | pass | scan shift through 16 chains of 665 to 666 flip-flops, four-state on both netlists, SLVT share, clocks, M7 channel | 18 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, nothing pending | 18 |
+| Coverage, all runs | 90% of lines and branches | 100% and 100% | 20 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors killed by `make mutant-tests` | 20 |
+| Cell count (estimate) | about 49,000, limit 98,000 | 73,842 at first synthesis, 73,555 frozen, 76,080 placed | 13, 20 |
+| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 29,569 um2 | 210.600 x 140.400 um (29,568 um2), 52.4% placed | 20 |
+| Setup at SS, routed, extracted | >= 0 in both modes | +6.6 ps (`func`), +771 ps (`shift`) | 20 |
+| Hold at SS, TT and FF | >= 0 in both modes | +7.8 ps at FF, +8.7 at TT, +9.6 at SS | 20 |
+| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.308 ns at SS (an array select), scan enable 0.129 ns | 20 |
+| Clock pin slew at TT | 60 ps | 36.9 ps | 20 |
+| Port registers' clock skew | 47 ps | 14.6 ps | 20 |
+| Clock arrivals about the mean (own check) | within 47 ps | 40.4 ps, skew 67.1 ps | 20 |
+| SLVT share | at most 32% | 13.0% | 20 |
+| Routing, DRC, LVS | no violation, pass | 0 overflow, 0 violations, 0 judged DRC markers, LVS pass | 20 |
+| No block routing on the reserved M7 tracks | none | none in the channel | 20 |
+| Static IR drop | at most 3% per rail | 1.16% | 20 |
+| Power, workload at TT | reported | 77.4 mW (54.1 mW in the SRAMs) | 20 |
+| Own checks | pass | scan shift through 16 chains of 665 to 666 flip-flops, four-state on both netlists, SLVT share, clocks, M7 channel | 20 |
+| Hand-off views | equal to the rebuilt ones | equal (`rebuilt` check) | 20 |
+| Timing models against sign-off, every signal port | no port better by more than 1 ps | worst -0.2 ps, median 0.2 ps pessimistic, setup at SS (343 ports) and hold at FF (341) | 19, 20 |
+| Plain SDC of each mode against the flow's constraints | same path ends and slacks | 90,080 ends (`func`) and 48,266 (`shift`) at SS and FF, equal | 19, 20, `make handoff-sdc-compare` |
+| Trial chip top of two copies, routed from the abstract | no violation, every pin reached, M7 only in the channels | 0 violations, 1,984 pins reached, 256 of 256 bus wires in the channels, no wire within spacing of the block's own metal | 20, `make trial-top` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 20 |
 
 ## Status
 
@@ -149,8 +160,9 @@ Closed, released block `tundra_elenc`:
   sections 11 and 13).
 - Sign-off: SIGNOFF PASS of `signoff run signoff/tundra_elenc.toml
   --release` at the one level, `tundra_elenc`, both modes at SS, TT and FF,
-  from one clean `make signoff` of commit e8ee81f (release 1.1), with
-  nothing in `signoff/pending`.
+  from one clean `make signoff` of commit 2c09aa7 (release 2.0, run 20),
+  as of commit e8ee81f (release 1.1, run 11), with nothing in
+  `signoff/pending`.
 - Own checks on run 11's layout pass (scan shift through 16
   chains of 587 flip-flops, four-state on both netlists, SLVT share,
   clocks, utilization and insertion delay, M7 channel), and each fails on a
@@ -176,8 +188,16 @@ Closed, four-lane derivative `tundra_elenc_x4`:
   mutant check leaves (a vector case in `tests/mutant_cases` and an APB
   reset testbench in `tests/apb_reset`).
 - Sign-off: SIGNOFF PASS in both modes at SS, TT and FF with nothing
-  pending (run 18), with the record in `runs/signoff.csv`. The own checks
-  pass and each fails on a bad input.
+  pending, and SIGNOFF PASS with `--release`, from one clean `make
+  DESIGN=tundra_elenc_x4 signoff` of commit 2c09aa7 (release 2.0, run 20),
+  with the record in `runs/signoff.csv`. The own checks pass and each
+  fails on a bad input (run 18).
+- Hand-off (`make DESIGN=tundra_elenc_x4 handoff`): the views of the
+  released block under the derivative's name, with a plain SDC of each
+  mode written by the timer and compared end by end with the flow's
+  constraints, the abstract and models committed in `views/`, the models'
+  comparison with sign-off and the trial chip top (runs 19 and 20,
+  integration notes, section 14).
 - Closure (runs 17 and 18): the scan enable's tree is built at detailed
   placement for its loads and kept dont-touch; the SRAM clock buffers are
   placed before the tree is built, so the tree builder balances them; an
@@ -187,8 +207,6 @@ Closed, four-lane derivative `tundra_elenc_x4`:
 
 Open, and weaknesses found, derivative:
 
-- The last commit's clean-checkout rebuild of the derivative is the
-  release run; run 18 was made in the development checkout.
 - The array selects come within 12 ps of the slew limit at SS (0.308 ns).
 - Hold at FF has 7.8 ps to spare, setup at SS 6.6 ps. The hold session
   routes every net again, because routing only the changed nets stopped
@@ -196,7 +214,14 @@ Open, and weaknesses found, derivative:
 - The incremental global route after repair stops with GRT-0229 (an edge
   usage of 65535 at the left edge of the east macro column, run 17), so
   the derivative's flow routes every net again after repair.
-- The hand-off views of the derivative are not yet built.
+- The plain SDC has one reference pin a mode, while sign-off picks one at
+  each corner, so port paths timed with it may differ from sign-off's by
+  under 1 ps. In shift mode OpenSTA leaves the registers behind clock
+  gates untimed, whichever form of the constraints it reads (run 19).
+- As for the released block, no DRC deck was run on the trial top merged
+  with the block's GDS, and the top was not timed. The trial top's
+  selftest on run 18's abstract had not finished when run 20 was
+  recorded; on run 15's abstract it rejected all four bad inputs (run 19).
 - The sign-off mutant check still counts two survivors (29 of 30 and 19
   of 20), since it runs only the bench's ten runs; `make mutant-tests`
   kills both, and its selftest was run by hand (`tb/README.rst`,
@@ -274,9 +299,9 @@ It runs the model's tests and the vector check, for each block the bench,
 coverage and the mutant analysis through `signoff`, the derivative's bench
 generator check and selftest and `make late-qp`, and for each block the
 flow through global placement with the constraint, floorplan and
-`signoff --early` checks, and the derivative's constraint selftest. A dry
-run of commit dcbef3f on a clean clone with an empty home folder took 15
-minutes. Every target below builds the released block, and
+`signoff --early` checks, the derivative's constraint selftest and
+`make mutant-tests`. A dry run of commit 2664e49 on a clean clone with an
+empty home folder took 16 minutes. Every target below builds the released block, and
 with `DESIGN=tundra_elenc_x4` the derivative, in folders of its own
 (`build/flow_x4`, `build/signoff_x4`, `build/checks_x4`). Other targets:
 
@@ -292,6 +317,7 @@ with `DESIGN=tundra_elenc_x4` the derivative, in folders of its own
 | `make signoff` | `rebuild`, the hand-off views, the full sign-off run, the own checks, the sign-off excerpts and the hold report, with time and peak memory; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` judges the release bars (the command takes them only in separate runs); 56 minutes in run 11 (2 hours 10 minutes in run 09) |
 | `make handoff-views` | GDS, abstract with the pins open, Liberty at SS and FF with port margins, netlist, SPEF, SDC and chain order in `build/handoff` |
 | `make handoff` | the layout and the full sign-off run where they are missing, `handoff-views`, the sign-off verdict and excerpts, the models' slack against sign-off's at every signal port (`handoff-compare`, and `handoff-compare-selftest` on the models without margins) and the trial chip top (`trial-top`, `trial-top-selftest`) |
+| `make handoff-sdc-compare`, `make handoff-sdc-compare-selftest` | with `DESIGN=tundra_elenc_x4`: the final layout timed with the plain SDC of each mode and with the flow's constraints, in OpenROAD and in OpenSTA alone, every path end compared; the selftest moves one budget by 1 ps |
 | `make views-update` | `handoff-views`, then the abstract and the models copied to `views/` |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final layout, and their tests on bad inputs |
 | `make scan-hold-report` | hold cells of repair and the clock skew between scan chain neighbours |
