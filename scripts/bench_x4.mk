@@ -141,3 +141,4 @@ ci-function-x4:
 	$(MAKE) --no-print-directory -f $(X4_MAKEFILE) function-checks DESIGN=tundra_elenc_x4 THREADS=4
 	$(MAKE) --no-print-directory -f $(X4_MAKEFILE) late-qp LATE_QP_THREADS=2
 	$(MAKE) --no-print-directory -f $(X4_MAKEFILE) mutant-tests
+	$(MAKE) --no-print-directory -f $(X4_MAKEFILE) mutant-tests-selftest
