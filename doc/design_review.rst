@@ -245,8 +245,8 @@ C6    Mutant 98 (``ready_held`` ignored in the   low       An APB testbench of t
 7 Hand-off of the derivative
 ============================
 
-Building the derivative's views (runs 19 and 20) gave the findings in the
-following table.
+Building the derivative's views and the release runs of release 2.0
+(runs 19 to 21) gave the findings in the following table.
 
 ====  =========================================  ========  ============================================  ==============================================
 ID    Failing case                               Severity  Fix or reason                                 Covered by
@@ -270,4 +270,10 @@ V5    In shift mode OpenSTA passes no clock      low       Stated as a limit of 
       edge through a clock gate whose SE is                times them.
       held at 1, so the registers behind the
       gates are untimed outside sign-off.
+V6    In the first release run the hand-off      low       The release run was made again with each      Run 21: every step exit 0, the derivative's
+      targets ran one by one beside                        block's ``make signoff``, ``--release`` and   trial top selftest rejected all four bad
+      ``--release``; a ``make handoff`` started            ``make handoff`` as one command each, in      inputs, figures and views equal to run 20's.
+      beside them rebuilt the folders they                 order, in one script a block.
+      read, and the derivative's trial top
+      selftest did not finish (run 20).
 ====  =========================================  ========  ============================================  ==============================================

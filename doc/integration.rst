@@ -575,4 +575,8 @@ pessimism of 0.2 ps (run 19). A trial chip top of two copies, with the
 M7 bus through both channels, was routed from the abstract in the release
 run with no violation, every one of 1,984 pins reached, all 256 bus wires
 in the channels and no wire within spacing of the block's own metal near
-its pins (run 20).
+its pins (runs 20 and 21). On the final abstract, the trial top's checks
+rejected the uncut abstract (736 wires within spacing of an
+obstruction), a route stopped after the router's first pass (3
+violations), a bus net moved off the channel and the block's metal moved
+onto the top's wires (438 shapes too close) (run 21).

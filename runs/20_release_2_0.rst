@@ -61,7 +61,9 @@ run's. The sign-off and ``--release`` runs were not touched by it.
 
 The derivative's trial top selftest was still routing its bad inputs when
 this record was written, so it is not part of run 20. On run 15's layout
-(run 19) it rejected all four.
+(run 19) it rejected all four. Run 21 made the release run again with
+``make handoff`` as one command, and there it rejected all four on the
+final abstract.
 
 No DRC deck was run on either trial top merged with the block's GDS, and
 the tops were not timed. The sign-off mutant check of each block counts

@@ -57,6 +57,12 @@ Run   Subject                    Stage       WNS       TNS     Hold    Overflow 
       ``tundra_elenc``
 20    the same,                  routed,     +6.6      0       +7.8    0         0      11,379
       ``tundra_elenc_x4``        extracted                     at FF
+21    release run of release     routed,     +2.9      0       +0.7    0         0      9,416
+      2.0 again, make handoff    extracted                     at FF
+      as one command,
+      ``tundra_elenc``
+21    the same,                  routed,     +6.6      0       +7.8    0         0      11,379
+      ``tundra_elenc_x4``        extracted                     at FF
 ====  =========================  ==========  ========  ======  ======  ========  =====  =========
 
 Run 01's area is the synthesized area with the macros. Run 02's area is

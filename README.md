@@ -30,21 +30,29 @@ the channel.
 
 Release 2.0 is commit 2c09aa7 and carries both blocks: `tundra_elenc`
 with the layout and views of releases 1.0 and 1.1, and the four-lane
-derivative `tundra_elenc_x4` with views of its own. Run 20 is its release
+derivative `tundra_elenc_x4` with views of its own. Run 21 is its release
 run: in one clean checkout of commit 2c09aa7, with `build/` an empty link
-to a cache folder and an empty home folder, `make signoff THREADS=8
-RECORD=1` ran for each block side by side, then `signoff run ...
---release` and the rest of `make handoff` (the models' comparison, the
-derivative's SDC comparison and the trial chip tops). The records that
-the runs wrote equal the committed `runs/signoff.csv`. Later commits add
-records and documents only.
+to a cache folder and an empty home folder, each block ran `make signoff
+THREADS=8 RECORD=1`, then `signoff run ... --release`, then `make
+handoff THREADS=8`, each as one command, the two blocks side by side.
+Every step exited with status 0: SIGNOFF PASS with nothing pending and
+SIGNOFF PASS with `--release` for both blocks, and both blocks' views,
+model comparisons and trial chip tops with their selftests built and
+passed. The records that the runs wrote equal the committed
+`runs/signoff.csv`. The final databases, the reports' figures (all but
+the simulation time), the views and the derivative's plain SDC equal
+those of run 20, an earlier release run of the same commit in which the
+hand-off targets ran one by one (`runs/21_release_2_0_handoff.rst`). Later
+commits add records, documents and one CI target
+(`mutant-tests-selftest`).
 
 ## Targets and results: tundra_elenc
 
-The figures below come from run 20. The released block's `make signoff`
-built the layout from synthesis, gave SIGNOFF PASS and passed every own
-check and the models' comparison in 56 min 52 s on 8 threads beside the
-derivative's run, with 11.4 GB as the largest resident set. Its final
+The figures below come from runs 20 and 21, which gave the same figures.
+The released block's `make signoff` built the layout from synthesis, gave
+SIGNOFF PASS and passed every own check and the models' comparison in
+59 min 39 s on 8 threads beside the derivative's run in run 21 (56 min
+52 s in run 20), with 11.4 GB as the largest resident set. Its final
 database equals release 1.0's byte for byte. The figures equal those of
 run 11, the release run of release 1.1 (commit e8ee81f). Release 1.0 is
 built from its own commit as before (runs 08 and 09).
@@ -56,33 +64,33 @@ tree, the SRAM clock branches and the hold session as settings that the
 released block leaves off) were each followed by a rebuild, and its final
 database stayed equal to release 1.0's, SHA-256 `38d152dc...`: runs 13
 and 16, rebuilds of commits f341d83 and c7565fb (runs 17 and 18), and the
-release run 20.
+release runs 20 and 21.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 20 |
-| Throughput, sustained, all levels nonzero | one tile per 32 cycles at LANES = 2 | 32 cycles per tile | 20, bench run `workload` |
-| Latency, first input to first reconstructed sample | five tile periods, 160 cycles at LANES = 2 | 105 cycles | 20, bench run `workload` |
-| Coverage, all runs | 90% of lines and branches | 100% and 100%, 3 exclusions with reasons | 20 |
-| Mutants | 85% of 30 and 70% of 20 | 28 of 30 and 18 of 20 | 20 |
-| Cell count (estimate) | about 49,000 | 60,763 synthesized, 63,380 placed with scan, clock and hold cells | 20 |
-| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 25,726 um2 | 196.452 x 130.950 um (25,725 um2), 52.4% placed | 20 |
-| Setup at SS, routed, extracted | >= 0 in both modes | +2.9 ps (`func`), +796 ps (`shift`) | 20 |
-| Hold at SS, TT and FF, routed, extracted | >= 0 in both modes | +0.7 ps at FF, in `func` and `shift` | 20 |
-| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.267 ns at SS | 20 |
-| Clock pin slew at TT | 60 ps | 36.2 ps, none over | 20 |
-| Port registers' clock skew | 47 ps | 15.2 ps | 20 |
-| SLVT share | at most 32% | 13.7% | 20, `make vt-share` |
-| Routing | no overflow, no violation | 0 overflow, 0 violations, no open or short | 20 |
-| No block routing on the reserved M7 tracks | none | none of 2,014 M7 shapes lies in the channel | 20, `make check-m7-channel` |
-| LVS (metal traced to every pin) | pass | pass | 20 |
-| Static IR drop | at most 3% per rail | 1.18% VDD, 0.91% VSS | 20 |
-| DRC | no class of error beyond a stock block's | 0 judged markers | 20 |
-| Power, workload at TT | reported | 74.7 mW (54.1 mW in the SRAMs) | 20 |
-| Hand-off views | equal to the rebuilt ones | equal (`rebuilt` check) | 20 |
-| Timing models against sign-off, every signal port | no port better by more than 1 ps | worst -0.2 ps, median 0.2 ps pessimistic, setup at SS (343 ports) and hold at FF (341) | 20, `make handoff-compare` |
-| Trial chip top of two copies, routed from the abstract | no violation, every pin reached, M7 only in the channels | 0 violations, 1,984 pins reached, 256 of 256 bus wires in the channels, no wire within spacing of the block's own metal | 12 and 20, `make trial-top` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 20 |
+| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 20, 21 |
+| Throughput, sustained, all levels nonzero | one tile per 32 cycles at LANES = 2 | 32 cycles per tile | 20, 21, bench run `workload` |
+| Latency, first input to first reconstructed sample | five tile periods, 160 cycles at LANES = 2 | 105 cycles | 20, 21, bench run `workload` |
+| Coverage, all runs | 90% of lines and branches | 100% and 100%, 3 exclusions with reasons | 20, 21 |
+| Mutants | 85% of 30 and 70% of 20 | 28 of 30 and 18 of 20 | 20, 21 |
+| Cell count (estimate) | about 49,000 | 60,763 synthesized, 63,380 placed with scan, clock and hold cells | 20, 21 |
+| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 25,726 um2 | 196.452 x 130.950 um (25,725 um2), 52.4% placed | 20, 21 |
+| Setup at SS, routed, extracted | >= 0 in both modes | +2.9 ps (`func`), +796 ps (`shift`) | 20, 21 |
+| Hold at SS, TT and FF, routed, extracted | >= 0 in both modes | +0.7 ps at FF, in `func` and `shift` | 20, 21 |
+| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.267 ns at SS | 20, 21 |
+| Clock pin slew at TT | 60 ps | 36.2 ps, none over | 20, 21 |
+| Port registers' clock skew | 47 ps | 15.2 ps | 20, 21 |
+| SLVT share | at most 32% | 13.7% | 20, 21, `make vt-share` |
+| Routing | no overflow, no violation | 0 overflow, 0 violations, no open or short | 20, 21 |
+| No block routing on the reserved M7 tracks | none | none of 2,014 M7 shapes lies in the channel | 20, 21, `make check-m7-channel` |
+| LVS (metal traced to every pin) | pass | pass | 20, 21 |
+| Static IR drop | at most 3% per rail | 1.18% VDD, 0.91% VSS | 20, 21 |
+| DRC | no class of error beyond a stock block's | 0 judged markers | 20, 21 |
+| Power, workload at TT | reported | 74.7 mW (54.1 mW in the SRAMs) | 20, 21 |
+| Hand-off views | equal to the rebuilt ones | equal (`rebuilt` check) | 20, 21 |
+| Timing models against sign-off, every signal port | no port better by more than 1 ps | worst -0.2 ps, median 0.2 ps pessimistic, setup at SS (343 ports) and hold at FF (341) | 20, 21, `make handoff-compare` |
+| Trial chip top of two copies, routed from the abstract | no violation, every pin reached, M7 only in the channels | 0 violations, 1,984 pins reached, 256 of 256 bus wires in the channels, no wire within spacing of the block's own metal | 12, 20 and 21, `make trial-top` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 20, 21 |
 
 ## Targets and results: tundra_elenc_x4
 
@@ -90,8 +98,9 @@ The derivative's RTL is frozen at commit 8976f21, and its outline is
 fixed at 210.600 x 140.400 um (29,568 um2) in
 `flow/settings/tundra_elenc_x4.tcl`. Its layout was closed in run 18
 (commit c7565fb, 56 minutes to GDS at 15.5 GB, sign-off 15 minutes). The
-figures below come from run 20, the release run of release 2.0, whose
-`make DESIGN=tundra_elenc_x4 signoff THREADS=8 RECORD=1` rebuilt the same
+figures below come from runs 20 and 21, the release runs of release 2.0,
+which gave the same figures. In each, `make DESIGN=tundra_elenc_x4 signoff
+THREADS=8 RECORD=1` rebuilt the same
 final database (SHA-256 `19c481427bf5de6e...`) from a clean checkout and
 gave SIGNOFF PASS with nothing pending, and `--release` after it. Run 15
 was its first full pass, and run 17 the pass that fixed the scan enable
@@ -101,31 +110,31 @@ and the SRAM clocks.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 20 |
-| Throughput, sustained, all levels nonzero | one tile per 16 cycles | 16.00 cycles per tile | 20, bench run `workload` |
-| Latency, first input to first reconstructed sample | 80 cycles | 69 cycles | 20, bench run `workload` |
+| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 20, 21 |
+| Throughput, sustained, all levels nonzero | one tile per 16 cycles | 16.00 cycles per tile | 20, 21, bench run `workload` |
+| Latency, first input to first reconstructed sample | 80 cycles | 69 cycles | 20, 21, bench run `workload` |
 | Late QP never overwrites the forward array | no corrupted beat | every beat matches with the QP three cycles late; the control without the hold fires `write_after_read` | `make late-qp` |
-| Coverage, all runs | 90% of lines and branches | 100% and 100% | 20 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors killed by `make mutant-tests` | 20 |
-| Cell count (estimate) | about 49,000, limit 98,000 | 73,842 at first synthesis, 73,555 frozen, 76,080 placed | 13, 20 |
-| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 29,569 um2 | 210.600 x 140.400 um (29,568 um2), 52.4% placed | 20 |
-| Setup at SS, routed, extracted | >= 0 in both modes | +6.6 ps (`func`), +771 ps (`shift`) | 20 |
-| Hold at SS, TT and FF | >= 0 in both modes | +7.8 ps at FF, +8.7 at TT, +9.6 at SS | 20 |
-| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.308 ns at SS (an array select), scan enable 0.129 ns | 20 |
-| Clock pin slew at TT | 60 ps | 36.9 ps | 20 |
-| Port registers' clock skew | 47 ps | 14.6 ps | 20 |
-| Clock arrivals about the mean (own check) | within 47 ps | 40.4 ps, skew 67.1 ps | 20 |
-| SLVT share | at most 32% | 13.0% | 20 |
-| Routing, DRC, LVS | no violation, pass | 0 overflow, 0 violations, 0 judged DRC markers, LVS pass | 20 |
-| No block routing on the reserved M7 tracks | none | none in the channel | 20 |
-| Static IR drop | at most 3% per rail | 1.16% | 20 |
-| Power, workload at TT | reported | 77.4 mW (54.1 mW in the SRAMs) | 20 |
-| Own checks | pass | scan shift through 16 chains of 665 to 666 flip-flops, four-state on both netlists, SLVT share, clocks, M7 channel | 20 |
-| Hand-off views | equal to the rebuilt ones | equal (`rebuilt` check) | 20 |
-| Timing models against sign-off, every signal port | no port better by more than 1 ps | worst -0.2 ps, median 0.2 ps pessimistic, setup at SS (343 ports) and hold at FF (341) | 19, 20 |
-| Plain SDC of each mode against the flow's constraints | same path ends and slacks | 90,080 ends (`func`) and 48,266 (`shift`) at SS and FF, equal | 19, 20, `make handoff-sdc-compare` |
-| Trial chip top of two copies, routed from the abstract | no violation, every pin reached, M7 only in the channels | 0 violations, 1,984 pins reached, 256 of 256 bus wires in the channels, no wire within spacing of the block's own metal | 20, `make trial-top` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 20 |
+| Coverage, all runs | 90% of lines and branches | 100% and 100% | 20, 21 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors killed by `make mutant-tests` | 20, 21 |
+| Cell count (estimate) | about 49,000, limit 98,000 | 73,842 at first synthesis, 73,555 frozen, 76,080 placed | 13, 20, 21 |
+| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 29,569 um2 | 210.600 x 140.400 um (29,568 um2), 52.4% placed | 20, 21 |
+| Setup at SS, routed, extracted | >= 0 in both modes | +6.6 ps (`func`), +771 ps (`shift`) | 20, 21 |
+| Hold at SS, TT and FF | >= 0 in both modes | +7.8 ps at FF, +8.7 at TT, +9.6 at SS | 20, 21 |
+| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.308 ns at SS (an array select), scan enable 0.129 ns | 20, 21 |
+| Clock pin slew at TT | 60 ps | 36.9 ps | 20, 21 |
+| Port registers' clock skew | 47 ps | 14.6 ps | 20, 21 |
+| Clock arrivals about the mean (own check) | within 47 ps | 40.4 ps, skew 67.1 ps | 20, 21 |
+| SLVT share | at most 32% | 13.0% | 20, 21 |
+| Routing, DRC, LVS | no violation, pass | 0 overflow, 0 violations, 0 judged DRC markers, LVS pass | 20, 21 |
+| No block routing on the reserved M7 tracks | none | none in the channel | 20, 21 |
+| Static IR drop | at most 3% per rail | 1.16% | 20, 21 |
+| Power, workload at TT | reported | 77.4 mW (54.1 mW in the SRAMs) | 20, 21 |
+| Own checks | pass | scan shift through 16 chains of 665 to 666 flip-flops, four-state on both netlists, SLVT share, clocks, M7 channel | 20, 21 |
+| Hand-off views | equal to the rebuilt ones | equal (`rebuilt` check) | 20, 21 |
+| Timing models against sign-off, every signal port | no port better by more than 1 ps | worst -0.2 ps, median 0.2 ps pessimistic, setup at SS (343 ports) and hold at FF (341) | 19, 20, 21 |
+| Plain SDC of each mode against the flow's constraints | same path ends and slacks | 90,080 ends (`func`) and 48,266 (`shift`) at SS and FF, equal | 19, 20, 21, `make handoff-sdc-compare` |
+| Trial chip top of two copies, routed from the abstract | no violation, every pin reached, M7 only in the channels | 0 violations, 1,984 pins reached, 256 of 256 bus wires in the channels, no wire within spacing of the block's own metal | 20, 21, `make trial-top` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 20, 21 |
 
 ## Status
 
@@ -160,7 +169,8 @@ Closed, released block `tundra_elenc`:
   sections 11 and 13).
 - Sign-off: SIGNOFF PASS of `signoff run signoff/tundra_elenc.toml
   --release` at the one level, `tundra_elenc`, both modes at SS, TT and FF,
-  from one clean `make signoff` of commit 2c09aa7 (release 2.0, run 20),
+  from one clean `make signoff` of commit 2c09aa7 (release 2.0, runs 20
+  and 21),
   as of commit e8ee81f (release 1.1, run 11), with nothing in
   `signoff/pending`.
 - Own checks on run 11's layout pass (scan shift through 16
@@ -189,15 +199,17 @@ Closed, four-lane derivative `tundra_elenc_x4`:
   reset testbench in `tests/apb_reset`).
 - Sign-off: SIGNOFF PASS in both modes at SS, TT and FF with nothing
   pending, and SIGNOFF PASS with `--release`, from one clean `make
-  DESIGN=tundra_elenc_x4 signoff` of commit 2c09aa7 (release 2.0, run 20),
+  DESIGN=tundra_elenc_x4 signoff` of commit 2c09aa7 (release 2.0, runs 20
+  and 21),
   with the record in `runs/signoff.csv`. The own checks pass and each
   fails on a bad input (run 18).
 - Hand-off (`make DESIGN=tundra_elenc_x4 handoff`): the views of the
   released block under the derivative's name, with a plain SDC of each
   mode written by the timer and compared end by end with the flow's
   constraints, the abstract and models committed in `views/`, the models'
-  comparison with sign-off and the trial chip top (runs 19 and 20,
-  integration notes, section 14).
+  comparison with sign-off and the trial chip top, whose selftest rejects
+  all four bad inputs on the final abstract (runs 19 to 21, integration
+  notes, section 14).
 - Closure (runs 17 and 18): the scan enable's tree is built at detailed
   placement for its loads and kept dont-touch; the SRAM clock buffers are
   placed before the tree is built, so the tree builder balances them; an
@@ -219,12 +231,10 @@ Open, and weaknesses found, derivative:
   under 1 ps. In shift mode OpenSTA leaves the registers behind clock
   gates untimed, whichever form of the constraints it reads (run 19).
 - As for the released block, no DRC deck was run on the trial top merged
-  with the block's GDS, and the top was not timed. The trial top's
-  selftest on run 18's abstract had not finished when run 20 was
-  recorded; on run 15's abstract it rejected all four bad inputs (run 19).
+  with the block's GDS, and the top was not timed.
 - The sign-off mutant check still counts two survivors (29 of 30 and 19
   of 20), since it runs only the bench's ten runs; `make mutant-tests`
-  kills both, and its selftest was run by hand (`tb/README.rst`,
+  kills both, and its selftest runs in CI (`tb/README.rst`,
   section 5.2).
 - With the QP three cycles late, the held copy of `make late-qp` keeps
   every beat but gives 16.49 cycles per tile, as the loop then has no
@@ -300,8 +310,8 @@ coverage and the mutant analysis through `signoff`, the derivative's bench
 generator check and selftest and `make late-qp`, and for each block the
 flow through global placement with the constraint, floorplan and
 `signoff --early` checks, the derivative's constraint selftest and
-`make mutant-tests`. A dry run of commit 2664e49 on a clean clone with an
-empty home folder took 16 minutes. Every target below builds the released block, and
+`make mutant-tests` with its selftest. A dry run of commit 4d7f077 on a
+clean clone with an empty home folder took 14 minutes (run 21). Every target below builds the released block, and
 with `DESIGN=tundra_elenc_x4` the derivative, in folders of its own
 (`build/flow_x4`, `build/signoff_x4`, `build/checks_x4`). Other targets:
 
