@@ -29,10 +29,19 @@ else
   $(error DESIGN is tundra_elenc or tundra_elenc_x4, not $(DESIGN))
 endif
 
+# make ECO=eco1 builds an ECO of either block on its frozen routed
+# database, in folders of its own (eco/eco.mk). Its synthesis reads the
+# files that the ECO's patches change from a patched copy.
+ECO        ?=
+FROZEN_TAG := $(DESIGN_TAG)
+ifneq ($(ECO),)
+  DESIGN_TAG := $(DESIGN_TAG)_$(ECO)
+endif
+
 DESIGN_CONFIG   = $(lastword $(DESIGN_CONFIGS))
 DESIGN_JSON     = design$(DESIGN_TAG).json
 DESIGN_SETTINGS = flow/settings/$(DESIGN).tcl
-SIGNOFF_CONFIG  = signoff/$(DESIGN).toml
+SIGNOFF_CONFIG  = signoff/$(DESIGN)$(if $(ECO),_$(ECO)).toml
 SIGNOFF_OUT     = $(BUILD)/signoff$(DESIGN_TAG)
 
 FLOW_BUILD  = $(BUILD)/flow$(DESIGN_TAG)
@@ -64,7 +73,8 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(CURDIR)/$(DESIGN_CONFIG) \
               WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
               NUM_CORES=$(THREADS) \
-              DONT_USE_CELLS="$(DONT_USE)"
+              DONT_USE_CELLS="$(DONT_USE)" \
+              $(if $(ECO),DESIGN_JSON=$(CURDIR)/$(DESIGN_JSON))
 
 # ----------------------------------------------------------------------
 # content stamps
@@ -176,8 +186,12 @@ $(CTS_DB): $(CTS_TREE_DB) $(STAMPS)/CTS_REPAIR.sum
 $(GRT_DB): $(CTS_DB) $(STAMPS)/GRT.sum
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
+ifeq ($(ECO),)
 $(ROUTE_DB): $(GRT_DB) $(STAMPS)/DRT.sum
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+else
+include eco/eco.mk
+endif
 
 # hold buffers where the settings ask for them, then threshold swaps,
 # on the extracted routed design
@@ -396,7 +410,8 @@ signoff-steps:
 # ----------------------------------------------------------------------
 # The function checks of each block and the flows through global
 # placement run side by side, four threads to each block's function
-# checks and six to the flows, which run one block after the other.
+# checks and six to the flows, which run one block after the other. The
+# ECOs' constraints are judged on their synthesis.
 .PHONY: ci ci-flow ci-flows ci-function
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-function ci-function-x4 ci-flows
@@ -405,10 +420,14 @@ ci-flows:
 	$(MAKE) --no-print-directory ci-flow THREADS=6
 	$(MAKE) --no-print-directory ci-flow THREADS=6 DESIGN=tundra_elenc_x4
 	$(MAKE) --no-print-directory constraints-selftest DESIGN=tundra_elenc_x4
+	$(MAKE) --no-print-directory signoff-early ECO=eco1 THREADS=6
+	$(MAKE) --no-print-directory signoff-early ECO=eco1 DESIGN=tundra_elenc_x4 THREADS=6
 
+# The function checks judge the ECO's patched RTL, which the blocks are
+# handed over with.
 ci-function:
 	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory function-checks THREADS=4
+	$(MAKE) --no-print-directory function-checks ECO=eco1 THREADS=4
 
 ci-flow: $(CHECK_DB)
 	$(MAKE) --no-print-directory -j 4 check-constraints check-floorplan signoff-early check-floorplan-selftest

@@ -236,10 +236,12 @@ C4    The incremental route after repair at      medium    The derivative routes
 C5    Mutant 1 (dequantizer's lower bound        low       A vector case of the project's own with       ``make mutant-tests`` in CI.
       read as -32704) survived: no case has a              dequantized DC levels from -32752 to -32704
       level from -32768 to -32705.                         at QP 0.
-C6    Mutant 98 (``ready_held`` ignored in the   low       An APB testbench of the project's own sets    ``make mutant-tests`` in CI.
-      setup decode) survived: the bench never              up writes from two cycles before to three
-      sets up a transfer in the last cycle of              after the end of the APB reset and checks
-      the APB reset.                                       which take effect.
+C6    Mutant 98 (``ready_held`` ignored in the   low       On the frozen RTL the mutant served a         ``make mutant-equiv`` in CI, with its
+      setup decode) survived: the bench never              setup phase in the last cycle of the APB      selftest on the frozen RTL, where the same
+      sets up a transfer in the last cycle of              reset that the RTL completed without          proof fails.
+      the APB reset.                                       effect, which was a fault (E1). With ECO 1
+                                                           the mutant is equivalent under legal APB
+                                                           traffic, proved by a formal miter.
 ====  =========================================  ========  ============================================  ==============================================
 
 7 Hand-off of the derivative
@@ -276,4 +278,21 @@ V6    In the first release run the hand-off      low       The release run was m
       beside them rebuilt the folders they                 order, in one script a block.
       read, and the derivative's trial top
       selftest did not finish (run 20).
+====  =========================================  ========  ============================================  ==============================================
+
+8 ECO 1
+=======
+
+A fault found after release 2.0 in both blocks is listed in the following
+table. It is mended by ECO 1 on each block's frozen routed database.
+
+====  =========================================  ========  ============================================  ==============================================
+ID    Failing case                               Severity  Fix or reason                                 Covered by
+====  =========================================  ========  ============================================  ==============================================
+E1    A write whose setup phase starts at the    high      ``ready_held`` resets low, ``apb_pslverr``    Bench run ``apb_reset`` of both blocks, which
+      first ``pclk`` edge after ``presetn``                is high and ``apb_prdata`` zero while the     fails on the frozen RTL; ``make
+      rises completed OKAY after one access                APB side is in reset, and the read data       apb-reset-test`` and its selftest on the
+      cycle with no effect, and a transfer                 register clears in reset (ECO 1, 75 cells     frozen RTL; sign-off of both ECO
+      offered while the APB side was in reset              on each block).                               configurations (run 22).
+      completed OKAY without effect.
 ====  =========================================  ========  ============================================  ==============================================

@@ -138,7 +138,11 @@ late-qp:
 .PHONY: ci-function-x4
 ci-function-x4:
 	$(MAKE) --no-print-directory -f $(X4_MAKEFILE) bench-x4-selftest bench-x4-check
-	$(MAKE) --no-print-directory -f $(X4_MAKEFILE) function-checks DESIGN=tundra_elenc_x4 THREADS=4
+	$(MAKE) --no-print-directory -f $(X4_MAKEFILE) function-checks DESIGN=tundra_elenc_x4 ECO=eco1 THREADS=4
 	$(MAKE) --no-print-directory -f $(X4_MAKEFILE) late-qp LATE_QP_THREADS=2
+	$(MAKE) --no-print-directory -f $(X4_MAKEFILE) apb-reset-test
+	$(MAKE) --no-print-directory -f $(X4_MAKEFILE) apb-reset-test-selftest
 	$(MAKE) --no-print-directory -f $(X4_MAKEFILE) mutant-tests
 	$(MAKE) --no-print-directory -f $(X4_MAKEFILE) mutant-tests-selftest
+	$(MAKE) --no-print-directory -f $(X4_MAKEFILE) mutant-equiv
+	$(MAKE) --no-print-directory -f $(X4_MAKEFILE) mutant-equiv-selftest

@@ -40,24 +40,6 @@ name = "shift"
 sdc  = ["constraints/tundra_elenc_shift.sdc"]
 
 # ----------------------------------------------------------------------
-# hand-off views
-# ----------------------------------------------------------------------
-# committed copies of what make handoff-views builds from the final
-# database
-
-[[rebuilt]]
-committed = "views/tundra_elenc.lef"
-built     = "build/handoff/tundra_elenc.lef"
-
-[[rebuilt]]
-committed = "views/tundra_elenc_ss.lib"
-built     = "build/handoff/tundra_elenc_ss.lib"
-
-[[rebuilt]]
-committed = "views/tundra_elenc_ff.lib"
-built     = "build/handoff/tundra_elenc_ff.lib"
-
-# ----------------------------------------------------------------------
 # mutants
 # ----------------------------------------------------------------------
 

@@ -40,24 +40,6 @@ name = "shift"
 sdc  = ["constraints/tundra_elenc_x4_shift.sdc"]
 
 # ----------------------------------------------------------------------
-# hand-off views
-# ----------------------------------------------------------------------
-# committed copies of what make DESIGN=tundra_elenc_x4 handoff-views
-# builds from the final database
-
-[[rebuilt]]
-committed = "views/tundra_elenc_x4.lef"
-built     = "build/handoff_x4/tundra_elenc_x4.lef"
-
-[[rebuilt]]
-committed = "views/tundra_elenc_x4_ss.lib"
-built     = "build/handoff_x4/tundra_elenc_x4_ss.lib"
-
-[[rebuilt]]
-committed = "views/tundra_elenc_x4_ff.lib"
-built     = "build/handoff_x4/tundra_elenc_x4_ff.lib"
-
-# ----------------------------------------------------------------------
 # mutants
 # ----------------------------------------------------------------------
 

@@ -1031,10 +1031,13 @@ module tundra_elenc_x4_tb;
       if ($isunknown({apb_pready, apb_pslverr})) begin
         fail($sformatf("unknown APB output: pready %b pslverr %b", apb_pready, apb_pslverr));
       end
-      if (was_in_reset && (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)) begin
-        fail($sformatf("APB side in reset but pready %b pslverr %b, expected 1 0", apb_pready, apb_pslverr));
+      if (was_in_reset && apb_pready !== 1'b1) begin
+        fail($sformatf("APB side in reset but pready %b, expected 1", apb_pready));
       end
-      if (apb_prdata !== apb_last_prdata && !(apb_psel && apb_penable && apb_pready === 1'b1)) begin
+      if (was_in_reset && apb_psel && apb_penable && apb_pslverr !== 1'b1) begin
+        fail("APB side in reset completed a transfer without pslverr");
+      end
+      if (!was_in_reset && apb_prdata !== apb_last_prdata && !(apb_psel && apb_penable && apb_pready === 1'b1)) begin
         fail($sformatf("apb_prdata changed from %h to %h outside a completing transfer", apb_last_prdata, apb_prdata));
       end
     end
@@ -1439,18 +1442,26 @@ module tundra_elenc_x4_tb;
     apb_release();
   endtask
 
-  // APB reset while a transfer is in flight, then a transfer in the first
-  // cycle after the APB side leaves reset.
-  task automatic apb_reset_trial(input int delay, input bit victim_write);
+  // APB reset while a transfer is in flight, then the first transfer after
+  // it. A master that presetn itself releases may start its setup phase at
+  // the first pclk edge after presetn rises, one edge before the APB side
+  // leaves reset, and is then served or refused, never answered OKAY
+  // without effect. A master that presetn does not reset may offer a
+  // transfer while the APB side is in reset, which is refused.
+  task automatic apb_reset_trial(input int delay, input bit victim_write, input int first_edge,
+                                 input bit first_write, input bit offer_in_reset);
     logic [11:0] address;
     logic [31:0] old_value;
     logic [31:0] new_value;
+    logic [31:0] first_value;
     logic [31:0] data;
     bit error;
+    bit first_error;
     bit aborted;
 
-    address   = piece_address(unused_curve, soft_between(0, PIECES - 1));
-    new_value = soft_random();
+    address     = piece_address(unused_curve, soft_between(0, PIECES - 1));
+    new_value   = soft_random();
+    first_value = new_value ^ 32'h00FF00FF;
 
     apb_acquire();
     apb_transfer(1'b1, address, soft_random(), 4'b1111, data, error, aborted);
@@ -1463,15 +1474,36 @@ module tundra_elenc_x4_tb;
     apb_transfer(victim_write, address, new_value, 4'b1111, data, error, aborted);
     wait (!apb_reset_request);
     repeat (soft_between(4, 8)) @(posedge pclk);
+
+    // a write or read offered while the APB side is in reset
+    if (offer_in_reset) begin
+      apb_abort = 1'b0;
+      apb_transfer(victim_write, address, ~first_value, 4'b1111, data, error, aborted);
+      if (!error) fail($sformatf("APB %s at %h completed without PSLVERR while the APB side was in reset", kind(victim_write), address));
+      if (error && !victim_write && data !== '0) fail($sformatf("APB read at %h refused in APB reset returned %h, expected 0", address, data));
+      repeat (soft_between(1, 3)) @(posedge pclk);
+    end
+
     #(APB_SKEW_NS);
     presetn   = 1'b1;
     apb_abort = 1'b0;
 
     // the APB side leaves reset at the second edge
-    repeat (2) @(posedge pclk);
+    repeat (first_edge) @(posedge pclk);
+    first_error = 1'b0;
+    if (first_write) begin
+      apb_transfer(1'b1, address, first_value, 4'b1111, data, first_error, aborted);
+      if (first_error && first_edge > 1) fail($sformatf("first APB write after APB reset failed at %h", address));
+    end
     apb_transfer(1'b0, address, '0, 4'b0000, data, error, aborted);
-    if (error) fail($sformatf("first APB read after APB reset failed at %h", address));
-    if (data !== old_value && !(victim_write && data === new_value)) begin
+    if (error && (first_write || first_edge > 1)) fail($sformatf("APB read after APB reset failed at %h", address));
+    if (error && data !== '0) fail($sformatf("APB read at %h refused after APB reset returned %h, expected 0", address, data));
+    if (first_write && !first_error) begin
+      if (data !== first_value) begin
+        fail($sformatf("curve piece %h written with %h in the first transfer after an APB reset (setup at pclk edge %0d after presetn rose) reads %h",
+                       address, first_value, first_edge, data));
+      end
+    end else if (!error && data !== old_value && !(victim_write && data === new_value)) begin
       fail($sformatf("curve piece %h after an interrupted %s: %h, expected %h%s", address,
                      kind(victim_write), data, old_value,
                      victim_write ? $sformatf(" or %h", new_value) : string'("")));
@@ -1938,7 +1970,7 @@ module tundra_elenc_x4_tb;
         trials = 0;
         while (trials < 6 && rec_ptr < beat_end - 4 * BEATS) begin
           wait_core(soft_between(10, 60));
-          apb_reset_trial(1 + trials % 4, trials % 2 == 0);
+          apb_reset_trial(1 + trials % 4, trials % 2 == 0, 1 + trials / 2 % 2, trials % 3 == 2, trials % 3 == 1);
           trials++;
         end
         $display("%0d APB resets in mid-traffic", trials);

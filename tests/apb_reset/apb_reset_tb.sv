@@ -23,6 +23,8 @@ module apb_reset_tb;
 
   // The APB side leaves reset at the second edge after presetn rises, so
   // a setup phase one edge after the rise stands in the last reset cycle.
+  // The block samples it at the edge where it leaves reset and must serve
+  // it. Every earlier transfer completes in reset and must be refused.
   localparam int  OFFSET_LAST_IN_RESET = 1;
 
   localparam logic [11:0] ADDR_ID     = 12'h000;
@@ -181,10 +183,11 @@ module apb_reset_tb;
     sync_first   = presetn;
 
     if (pclk_cycle > 4) begin
-      if (was_in_reset && (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)) begin
-        fail($sformatf("APB side in reset but pready %b pslverr %b, expected 1 0", apb_pready, apb_pslverr));
+      if (was_in_reset && (apb_pready !== 1'b1 || apb_pslverr !== 1'b1 || apb_prdata !== 32'd0)) begin
+        fail($sformatf("APB side in reset but pready %b pslverr %b prdata %h, expected 1 1 00000000",
+                       apb_pready, apb_pslverr, apb_prdata));
       end
-      if (apb_prdata !== last_prdata && !(apb_psel && apb_penable && apb_pready === 1'b1)) begin
+      if (!was_in_reset && apb_prdata !== last_prdata && !(apb_psel && apb_penable && apb_pready === 1'b1)) begin
         fail($sformatf("apb_prdata changed from %h to %h outside a completing transfer", last_prdata, apb_prdata));
       end
     end
@@ -266,14 +269,16 @@ module apb_reset_tb;
   // reset trial
   // ======================================================================
 
-  // APB reset held for RESET_CYCLES edges, and a write whose setup phase
-  // starts offset edges after the edge that raises presetn. A write
-  // completed by the first access edge was answered by the reset and must
-  // have no effect. Any other is served and must take effect.
-  task automatic reset_trial(input int offset, input logic [11:0] address, input logic [31:0] mask);
+  // APB reset held for RESET_CYCLES edges, and a write or read whose setup
+  // phase starts offset edges after the edge that raises presetn. A
+  // transfer is either refused with pslverr, no effect and zero read data,
+  // or served in at least three access cycles with its effect or its data.
+  task automatic reset_trial(input int offset, input bit write, input logic [11:0] address,
+                             input logic [31:0] mask);
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] expected;
+    logic [31:0] transfer_data;
     logic [31:0] data;
     bit read_error;
     int setup_edge;
@@ -281,7 +286,9 @@ module apb_reset_tb;
     bit access;
     bit error;
     bit done;
+    string kind;
     string place;
+    string effect;
 
     old_value = (32'h5A5A0000 | 32'(offset + 8)) & mask;
     new_value = (32'hA5A5A500 | 32'(offset + 24)) & mask;
@@ -296,6 +303,7 @@ module apb_reset_tb;
     done       = 1'b0;
     cycles     = 0;
     error      = 1'b0;
+    kind       = write ? "write" : "read";
 
     // edge by edge, pready sampled before anything is driven
     for (int edge_index = 1; !(done && edge_index > RESET_CYCLES); edge_index++) begin
@@ -303,10 +311,11 @@ module apb_reset_tb;
       if (access && !done) begin
         cycles++;
         if (apb_pready === 1'b1) begin
-          done  = 1'b1;
-          error = apb_pslverr;
+          done          = 1'b1;
+          error         = apb_pslverr;
+          transfer_data = apb_prdata;
         end else if (cycles > APB_TIMEOUT) begin
-          fail($sformatf("offset %0d: write not complete after %0d cycles", offset, cycles));
+          fail($sformatf("offset %0d: %s not complete after %0d cycles", offset, kind, cycles));
           finish_run();
         end
       end
@@ -314,7 +323,7 @@ module apb_reset_tb;
       if (done) apb_idle();
       if (edge_index == RESET_CYCLES) presetn = 1'b1;
       if (edge_index == setup_edge) begin
-        apb_setup(1'b1, address, new_value);
+        apb_setup(write, address, new_value);
       end else if (edge_index == setup_edge + 1) begin
         apb_penable = 1'b1;
         access      = 1'b1;
@@ -331,25 +340,41 @@ module apb_reset_tb;
 
     // time for a request sent anyway to be served
     repeat (SETTLE_CYCLES) @(posedge pclk);
-    if (offset <= OFFSET_LAST_IN_RESET && cycles != 1) begin
-      fail($sformatf("offset %0d: write set up %s took %0d access cycles, expected 1 with pready high",
-                     offset, place, cycles));
+    if (offset < OFFSET_LAST_IN_RESET && error !== 1'b1) begin
+      fail($sformatf("offset %0d: %s set up %s completed in %0d access cycles without pslverr",
+                     offset, kind, place, cycles));
     end
-    if (offset > OFFSET_LAST_IN_RESET && cycles < 3) begin
-      fail($sformatf("offset %0d: write set up %s took %0d access cycles, at least 3 expected",
-                     offset, place, cycles));
+    if (offset >= OFFSET_LAST_IN_RESET && error !== 1'b0) begin
+      fail($sformatf("offset %0d: %s set up %s was refused with pslverr", offset, kind, place));
     end
-    if (error !== 1'b0) fail($sformatf("offset %0d: write set up %s ended with pslverr %b", offset, place, error));
+    if (error === 1'b0 && cycles < 3) begin
+      fail($sformatf("offset %0d: %s set up %s was served in %0d access cycles, at least 3 expected",
+                     offset, kind, place, cycles));
+    end
+    if (!write && error === 1'b1 && transfer_data !== 32'd0) begin
+      fail($sformatf("offset %0d: read set up %s was refused with data %h, expected 00000000",
+                     offset, place, transfer_data));
+    end
+    if (!write && error === 1'b0 && transfer_data !== old_value) begin
+      fail($sformatf("offset %0d: read set up %s was served with data %h, expected %h",
+                     offset, place, transfer_data, old_value));
+    end
 
-    expected = (cycles == 1) ? old_value : new_value;
+    // the register after the transfer
+    expected = (write && error === 1'b0) ? new_value : old_value;
+    if (!write) begin
+      effect = "changed the register";
+    end else if (error === 1'b1) begin
+      effect = "was refused but took effect";
+    end else begin
+      effect = "was served but lost";
+    end
     reg_read(address, data, read_error);
-    $display("offset %0d: setup phase %s, %0d access cycles, %h reads %h, old %h, written %h",
-             offset, place, cycles, address, data, old_value, new_value);
+    $display("offset %0d: %s set up %s, %0d access cycles, pslverr %b, prdata %h, %h reads %h, old %h, new %h",
+             offset, kind, place, cycles, error, transfer_data, address, data, old_value, new_value);
     if (read_error !== 1'b0 || data !== expected) begin
-      fail($sformatf("offset %0d: write set up %s %s: %h reads %h pslverr %b, expected %h",
-                     offset, place,
-                     cycles == 1 ? string'("completed by pready alone took effect") : string'("was served but lost"),
-                     address, data, read_error, expected));
+      fail($sformatf("offset %0d: %s set up %s %s: %h reads %h pslverr %b, expected %h",
+                     offset, kind, place, effect, address, data, read_error, expected));
     end
   endtask
 
@@ -368,10 +393,11 @@ module apb_reset_tb;
     reg_expect(ADDR_ID, ID_VALUE, "ID after reset");
     reg_expect(ADDR_STATUS, STATUS_RESET, "STATUS after reset");
 
-    // a QP register and a dead zone register, both read back
+    // writes to a dead zone register and a QP register, and a read
     for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++) begin
-      reset_trial(offset, ADDR_QUANT, 32'h000000FF);
-      reset_trial(offset, ADDR_RC_QP, 32'h803F3F3F);
+      reset_trial(offset, 1'b1, ADDR_QUANT, 32'h000000FF);
+      reset_trial(offset, 1'b1, ADDR_RC_QP, 32'h803F3F3F);
+      reset_trial(offset, 1'b0, ADDR_RC_QP, 32'h803F3F3F);
     end
 
     reg_expect(ADDR_STATUS, STATUS_RESET, "STATUS at the end");
