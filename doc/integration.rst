@@ -115,7 +115,8 @@ every 40 um.
 ========
 
 ``core_clk`` and ``pclk`` are asynchronous to each other in the functional
-mode. The APB request, its acknowledge and the core's reset state cross
+mode. ``pclk`` runs at up to 100 MHz, at any ratio and phase to
+``core_clk``, and may stop while no APB transfer is in flight. The APB request, its acknowledge and the core's reset state cross
 through two-flop synchronizers, and the fields held with the request and
 with the acknowledge cross as qualified data. Each crossing is bounded by a
 maximum delay of one core period, 941 ps, and has no hold check. The
@@ -169,11 +170,11 @@ Clock          SS        FF
 6 Resets
 ========
 
-``core_rst_n`` and ``presetn`` are active low and asynchronous. Each passes
-a two-flop synchronizer in its own domain inside the block, so it may rise
-or fall at any time, and a domain enters and leaves reset at its second
-clock edge after the pin changes. The behaviour of each reset alone is
-given in the interface specification, section 5. A core reset must restart
+``core_rst_n`` and ``presetn`` are active low and asynchronous to the
+clocks. Each passes a two-flop synchronizer in its own domain inside the
+block, and a domain enters and leaves reset at its second clock edge after
+the pin changes. The behaviour of each reset alone is given in the
+interface specification, section 5. A core reset must restart
 the block's neighbours with it, in the sequence that the interface
 specification, section 5.1, requires:
 
@@ -185,10 +186,15 @@ specification, section 5.1, requires:
 #. Rewrite the frame registers over APB before that frame's first tile is
    offered.
 
-The block accepts a transfer on every port from the first edge after it
-leaves reset. While the core is in reset, APB transfers complete with
-``apb_pslverr``. An APB reset alone leaves the core and every stream
-running. In test mode both internal resets are held released.
+The stream ports accept a transfer from the first ``core_clk`` edge after
+the core leaves reset. An APB transfer whose setup phase starts before the
+second ``pclk`` edge after that may still be refused with ``apb_pslverr``,
+with no effect. While the core is in reset, APB transfers complete with
+``apb_pslverr``. Hold ``presetn`` low for at least three ``pclk`` cycles with
+``pclk`` running. While the APB side is in reset, a transfer that completes
+is refused with ``apb_pslverr`` and zero read data. An APB reset alone
+leaves the core and every stream running. In test mode both internal resets
+are held released.
 
 7 Port timing
 =============

@@ -158,21 +158,26 @@ of the block specification.
 3.1 Access rules
 ----------------
 
-The registers are reached over APB4 in the ``pclk`` domain. Every access
-takes at least four ``pclk`` cycles, because each transfer crosses to the
-core domain and back. ``apb_pready`` is low until the transfer completes.
-Addresses are byte addresses of 32-bit words, and ``apb_paddr[1:0]`` is
-ignored.
+The registers are reached over APB4 in the ``pclk`` domain. ``pclk`` runs
+at up to 100 MHz, at any ratio and phase to ``core_clk``, and may stop while
+no transfer is in flight. Every access that the core serves takes at least
+four ``pclk`` cycles, because it crosses to the core domain and back. One
+refused because the core is in reset completes in three. ``apb_pready`` is
+low until the transfer completes. Addresses are byte addresses of 32-bit
+words, and ``apb_paddr[1:0]`` is ignored.
 
 ``apb_pslverr`` is raised, and the access has no effect, in these cases:
 
 * an address that is not in the map below;
 * a write to a read-only register;
 * a write whose ``apb_pstrb`` is not ``4'b1111``;
-* any transfer while the core domain is in reset.
+* any transfer while the core domain is in reset;
+* any transfer that completes while the APB side is in reset (section 5.2).
 
 A read that fails returns zero. ``apb_prdata`` changes only in the cycle in
-which a transfer completes, and holds its value between transfers.
+which a transfer completes, and holds its value between transfers. Around an
+APB reset it also changes as section 5.2 gives, and it reads zero while the
+APB side is in reset.
 
 3.2 Register map
 ----------------
@@ -180,22 +185,23 @@ which a transfer completes, and holds its value between transfers.
 The register map is given in the following table. Reset values hold after a
 core reset, because every register sits in the core domain.
 
-==========  =================  ======  ============  =====================================
-Offset      Name               Access  Reset         Fields
-==========  =================  ======  ============  =====================================
-``0x000``   ``ID``             RO      see below     block identifier and version
-``0x004``   ``STATUS``         RO      0x00000001    see 3.3
-``0x008``   ``CURVE_SEL``      RW      0x00000000    curve of each component, see 3.4
-``0x00C``   ``QUANT``          RW      0x00000055    [7:0] ``DEAD_ZONE``
-``0x010``   ``RC_QP``          RW      0x00330000    [5:0] ``QP_INIT``, [13:8] ``QP_MIN``,
-                                                     [21:16] ``QP_MAX``, [31] ``RC_EN``
-``0x014``   ``RC_BUDGET``      RW      0x00000000    [19:0] ``ROW_BUDGET``, bits per tile row
-``0x018``   ``RC_ROW_TILES``   RW      0x00000001    [9:0] ``ROW_TILES``, tiles per tile row
-``0x800``   ``CURVE``          RW      0x00000000    piece words, see 3.5
-==========  =================  ======  ============  =====================================
+==========  =================  ======  ==========================  =====================================
+Offset      Name               Access  Reset                       Fields
+==========  =================  ======  ==========================  =====================================
+``0x000``   ``ID``             RO      see below                   block identifier and version
+``0x004``   ``STATUS``         RO      0x00000001                  see 3.3
+``0x008``   ``CURVE_SEL``      RW      0x00000000                  curve of each component, see 3.4
+``0x00C``   ``QUANT``          RW      0x00000055                  [7:0] ``DEAD_ZONE``
+``0x010``   ``RC_QP``          RW      0x00330000                  [5:0] ``QP_INIT``, [13:8] ``QP_MIN``,
+                                                                   [21:16] ``QP_MAX``, [31] ``RC_EN``
+``0x014``   ``RC_BUDGET``      RW      0x00000000                  [19:0] ``ROW_BUDGET``, bits per tile row
+``0x018``   ``RC_ROW_TILES``   RW      0x00000001                  [9:0] ``ROW_TILES``, tiles per tile row
+``0x800``   ``CURVE``          RW      none (kept over a core      piece words, see 3.5
+                                       reset, see 3.5)
+==========  =================  ======  ==========================  =====================================
 
-``ID`` reads 0x454C0100 in ``tundra_elenc`` and 0x454C0101 in
-``tundra_elenc_x4``. Bits 31:16 identify the block, bits 15:8 give its
+``ID`` reads 0x454C0100 at ``LANES = 2`` and 0x454C0101 at ``LANES = 4``
+(``tundra_elenc_x4``). Bits 31:16 identify the block, bits 15:8 give its
 version and bits 7:0 its variant, so software can tell the tile period from
 the identifier.
 
@@ -213,9 +219,14 @@ Bits     Name            Meaning
 0        ``IDLE``        no tile is held anywhere in the block, from ``src_`` and
                          ``base_`` to ``coef_`` and ``rec_``
 1        ``CAPTURED``    set when the frame registers are captured for a frame,
-                         cleared by any write to a frame register
+                         cleared by any write to a frame register. A write in the
+                         capture cycle leaves it clear.
 15:8     ``FRAMES``      number of frames captured since reset, modulo 256
 =======  ==============  ============================================================
+
+A ``STATUS`` read samples the register at one ``core_clk`` edge between its
+setup phase and its completion, and ``IDLE`` shows the block one
+``core_clk`` cycle before that edge.
 
 3.4 Frame registers and their capture
 -------------------------------------
@@ -233,7 +244,9 @@ has not yet been taken by every stage, which only happens with frames of
 fewer than about five tiles.
 
 Software writes the registers of frame ``F + 1`` once ``STATUS.CAPTURED``
-shows that frame ``F`` has been captured. A write in the same cycle as a
+shows that frame ``F`` has been captured. The frame fetch offers frame
+``F + 1``'s first tile only after those writes. The block does not wait for
+them. A write in the same cycle as a
 capture is not seen by that capture. Writes are never refused because of a
 frame in flight.
 
@@ -309,18 +322,27 @@ returns no count for a tile sent before the reset. The required sequence is:
    are beat 0 of a frame's first tile.
 #. Rewrite the frame registers before that frame's first tile is offered.
 
-The block accepts a transfer on every port from the first edge after it
-leaves reset.
+The stream ports accept a transfer from the first ``core_clk`` edge after
+the core leaves reset. An APB transfer whose setup phase starts before the
+second ``pclk`` edge after that may still be refused with ``apb_pslverr``,
+with no effect.
 
 5.2 APB reset alone
 -------------------
 
-``presetn`` passes a two-flop synchronizer in the ``pclk`` domain. While the
-APB side is in reset, ``apb_pready`` is high and ``apb_pslverr`` low, and the
-request to the core is low. A request in flight is dropped: a write that
-the core had already seen takes effect, and any other has none. The core
-keeps running and no stream is disturbed. The first transfer after the APB
-side leaves reset is served normally.
+``presetn`` passes a two-flop synchronizer in the ``pclk`` domain. The APB
+side enters reset at the second rising edge of ``pclk`` after ``presetn``
+falls, and leaves it at the second edge after it rises. Hold ``presetn`` low
+for at least three ``pclk`` cycles with ``pclk`` running.
+
+While the APB side is in reset, ``apb_pready`` is high, ``apb_prdata`` is
+zero and the request to the core is low. A transfer that completes then is
+refused with ``apb_pslverr`` and zero read data. A request in flight is
+dropped: a write that the core had already seen takes effect, and any other
+has none. ``apb_prdata`` may change in the two ``pclk`` cycles after
+``presetn`` falls. The core keeps running and no stream is disturbed. A
+transfer whose setup phase starts at the first ``pclk`` edge after
+``presetn`` rises is served normally.
 
 5.3 APB read caught by a core reset
 -----------------------------------

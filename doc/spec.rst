@@ -398,7 +398,8 @@ Instance          Macro                Used         Content
 
 A slot is 16 words, one tile. The input buffer holds eight tiles, so input
 is held off only when the back end has been blocked for more than seven tile
-periods. The level store holds sixteen tiles, which matches the lag of 16
+periods. Input is also held off while 128 base beats are in flight
+(interface specification, section 2.6), as in a ``rec_ready`` pause. The level store holds sixteen tiles, which matches the lag of 16
 tiles between a tile and the bit count that rate control needs. The output
 store holds eight tiles, enough to ride out a ``rec_ready`` pause of over 200
 cycles without stopping the back end at ``LANES = 2``.

@@ -99,9 +99,9 @@ regexp $pattern $latency_text whole base_unstalled(2) base_unstalled(4)
 # identifier of each block
 set interface_lines [split [read_file $interface_path] "\n"]
 set register_text   [join [spec_section 3.2 {Register map} interface_lines interface_path] " "]
-set pattern {``ID`` reads 0x([0-9A-F]{8}) in ``tundra_elenc`` and 0x([0-9A-F]{8}) in ``tundra_elenc_x4``}
+set pattern {``ID`` reads 0x([0-9A-F]{8}) at ``LANES = 2`` and 0x([0-9A-F]{8}) at ``LANES = 4``}
 if {[regexp -all $pattern $register_text] != 1} {
-  fail "section 3.2 of $interface_path does not give the ID of each block once"
+  fail "section 3.2 of $interface_path does not give the ID at each LANES once"
 }
 regexp $pattern $register_text whole id_value(2) id_value(4)
 
