@@ -29,10 +29,13 @@ else
   $(error DESIGN is tundra_elenc or tundra_elenc_x4, not $(DESIGN))
 endif
 
-# make ECO=eco1 builds an ECO of either block on its frozen routed
-# database, in folders of its own (eco/eco.mk). Its synthesis reads the
-# files that the ECO's patches change from a patched copy.
-ECO        ?=
+# Each block is handed over as ECO 1 on its frozen routed database, so
+# the targets build the ECO unless ECO is empty, in folders of their own
+# (eco/eco.mk). The ECO's synthesis reads the files that its patches
+# change from a patched copy. With ECO= the targets build the frozen
+# block, and the flow's stage targets (place, cts, route and so on) are
+# the frozen block's.
+ECO        ?= eco1
 FROZEN_TAG := $(DESIGN_TAG)
 ifneq ($(ECO),)
   DESIGN_TAG := $(DESIGN_TAG)_$(ECO)
@@ -417,9 +420,9 @@ ci:
 	$(MAKE) --no-print-directory -j 3 ci-function ci-function-x4 ci-flows
 
 ci-flows:
-	$(MAKE) --no-print-directory ci-flow THREADS=6
-	$(MAKE) --no-print-directory ci-flow THREADS=6 DESIGN=tundra_elenc_x4
-	$(MAKE) --no-print-directory constraints-selftest DESIGN=tundra_elenc_x4
+	$(MAKE) --no-print-directory ci-flow ECO= THREADS=6
+	$(MAKE) --no-print-directory ci-flow ECO= THREADS=6 DESIGN=tundra_elenc_x4
+	$(MAKE) --no-print-directory constraints-selftest ECO= DESIGN=tundra_elenc_x4
 	$(MAKE) --no-print-directory signoff-early ECO=eco1 THREADS=6
 	$(MAKE) --no-print-directory signoff-early ECO=eco1 DESIGN=tundra_elenc_x4 THREADS=6
 

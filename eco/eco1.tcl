@@ -7,14 +7,16 @@
 #
 #   ready_held register    D becomes D & rst_n, so it resets to 0
 #   read data registers    D becomes D & rst_n, so they clear in reset
-#   apb_prdata ports       the register output & rst_n
-#   apb_pslverr port       the frozen output | !rst_n
+#   apb_prdata ports       the register output & rst_n, ahead of the
+#                          port buffer
+#   apb_pslverr port       the frozen output | !rst_n, ahead of the port
+#                          buffer
 #
 # The frozen output of apb_pslverr is error_held & rst_n, so with !rst_n
 # added it is error_held | !rst_n as in the patch. The new cells take
 # rst_n from buffers of their own, so no frozen cell is resized or moved.
-# They are legalized around the locked rest, and only the nets whose
-# pins changed are routed again. The closing stages of the flow then
+# They are legalized around the locked rest, and the nets whose pins
+# changed are routed again. The closing stages of the flow then
 # take the layout from here as the routed database.
 set corners {slow fast}
 source flow/setup.tcl
@@ -134,21 +136,23 @@ proc clear_in_reset {register} {
   lappend ::reset_loads [$gate findITerm B]
 }
 
-# An output port's net keeps the port alone. The frozen driver and its
-# other loads, such as the read data's hold term, move to a new net,
-# which reaches the port through the new gate.
+# An output port is driven by the port buffer of the frozen layout, and
+# the new gate goes ahead of it.
 proc gate_port {port master_name} {
   set port_net [[[ord::get_db_block] findBTerm $port] getNet]
-  set driver   [driver_of $port_net]
-  set old_net  [new_net]
-  lappend ::touched_nets $port_net
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $old_net
+  set buffer   [[driver_of $port_net] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    error "port $port: expected a port buffer, found [[$buffer getMaster] getName]"
   }
-  set gate [new_cell $master_name [location $driver]]
+  set buffer_in [$buffer findITerm A]
+  set old_net   [$buffer_in getNet]
+  set gate      [new_cell $master_name [location $buffer_in]]
+  set net       [new_net]
+  lappend ::touched_nets $old_net
+  $buffer_in disconnect
   [$gate findITerm A] connect $old_net
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $net
+  $buffer_in connect $net
   return $gate
 }
 
@@ -253,6 +257,17 @@ utl::redirectFileEnd
 # ----------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
 
+# The derivative's router stopped with DRT-1231 on a pin of an untouched
+# net when only the changed nets were routed again, as in its hold
+# session (run 17), so there every net is routed again on the new guides.
+if {$design eq "tundra_elenc_x4"} {
+  set touched_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      lappend touched_nets $net
+    }
+  }
+}
 set touched_nets [lsort -unique $touched_nets]
 foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} {

@@ -18,15 +18,12 @@ gds   = "$results/6_final.gds"
 # ----------------------------------------------------------------------
 # frozen layout
 # ----------------------------------------------------------------------
-# The ECO adds cells and routes the nets that it changed. The fillers
-# are placed again around the new cells.
+# The ECO adds cells and routes the nets that it changed.
 
 [frozen]
 start  = "build/flow_x4/results/asap7/tundra_elenc_x4/base/6_final.odb"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-except = ["FILLER*"]
-reason = "fillers are removed before the new cells are legalized and placed again after routing"
 
 # ----------------------------------------------------------------------
 # macros
