@@ -50,7 +50,8 @@ bench-x4-selftest:
 # ----------------------------------------------------------------------
 # late QP
 # ----------------------------------------------------------------------
-# Two copies of rtl/ make the rate control's QP three cycles late. In
+# Two copies of the handed-over RTL, rtl/ with the ECO's patches, make
+# the rate control's QP three cycles late. In
 # the held copy the read start hold counts the three cycles, so every
 # beat must match and no assertion may fire, while the workload may lose
 # its tile period and latency. In the control copy the hold does not
@@ -61,16 +62,18 @@ LATE_QP_THREADS  ?= 3
 LATE_QP_HELD     ?= late_qp
 LATE_QP_CONTROL  ?= late_qp_control
 LATE_QP_RTL       = $(shell jq -r '.files[]' design_x4.json)
+LATE_QP_ECO       = $(sort $(wildcard eco/eco1_*.patch))
 LATE_QP_MODELS    = $(wildcard rtl/sim/*.sv) $(wildcard tb/models/*.sv)
 LATE_QP_PERIOD    = +period_ns=$(shell jq -r '.clocks[0].period_ns' design_x4.json)
 LATE_QP_SUSTAINED = +test=apb_regs +seed=15 +case=workload
 LATE_QP_MEASURED  = without stalls, limit|cycles per tile, specified|tiles arrived without gaps|tiles without gaps have a latency|^latency [0-9]+ cycles, specified
 
 # A copy for each patch in tests/late_qp, with assertions compiled in
-$(LATE_QP)/%/obj/bench: tests/late_qp/%.patch $(LATE_QP_RTL) $(LATE_QP_MODELS) $(X4_BENCH)
+$(LATE_QP)/%/obj/bench: tests/late_qp/%.patch $(LATE_QP_ECO) $(LATE_QP_RTL) $(LATE_QP_MODELS) $(X4_BENCH)
 	rm -rf $(LATE_QP)/$*
 	mkdir -p $(LATE_QP)/$*
 	cp -r rtl $(LATE_QP)/$*/rtl
+	for patch in $(LATE_QP_ECO); do patch -p1 --fuzz=0 -d $(LATE_QP)/$* < $$patch; done
 	patch -p1 --fuzz=0 -d $(LATE_QP)/$* < $<
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique -j $(LATE_QP_THREADS) --Mdir $(LATE_QP)/$*/obj \
