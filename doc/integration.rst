@@ -23,6 +23,12 @@ the same layout and new views: the abstract opens the pins (section 2)
 and the timing models carry port margins (section 11). Runs 10, 11 and 16
 rebuilt the same database.
 
+Both blocks are handed over as ECO 1 on their frozen layouts (release 2.1,
+section 15). The ECO adds 75 cells in the APB front end and routes the
+nets that they touch, and moves no frozen cell, pin or strap. Figures
+that it changes are given in section 15 from run 22. The others are the
+frozen layout's.
+
 The four-lane derivative ``tundra_elenc_x4`` has the same ports, pin
 edges, clocks and rules in an outline of 210.600 x 140.400 um. It is
 signed off (run 18) and handed over with views of its own in release 2.0.
@@ -586,3 +592,54 @@ rejected the uncut abstract (736 wires within spacing of an
 obstruction), a route stopped after the router's first pass (3
 violations), a bus net moved off the channel and the block's metal moved
 onto the top's wires (438 shapes too close) (run 21).
+
+15 ECO 1
+========
+
+15.1 Change
+-----------
+
+ECO 1 makes the APB front end serve or refuse every transfer around its
+own reset, as the interface specification, section 5.2, gives it. In the
+frozen layout a write whose setup phase started at the first ``pclk``
+edge after ``presetn`` rose completed OKAY without effect, and a transfer
+offered while the APB side was in reset completed OKAY. The ECO changes
+the logic of ``ready_held``, of the 32 read data registers and of the
+``apb_prdata`` and ``apb_pslverr`` outputs, ahead of their frozen port
+buffers. It adds 66 gates, one inverter and eight buffers of the APB
+reset to each block, all in the ``pclk`` domain. In the derivative the
+frozen hold session then added 17 delay cells. The ports, pins,
+outline, supply straps, clock trees, scan chains and every frozen cell's
+place are unchanged, and sign-off's ``frozen`` check holds the final
+layout to the frozen one. The derivative's routing was made again for
+every net, the released block's for the 144 nets that the ECO touched.
+
+15.2 Figures
+------------
+
+The figures of run 22 that the chip reads are given in the following
+table. The frozen layouts' figures in sections 1 to 14 otherwise hold.
+
+==================================  ========================  ========================
+Figure                              ``tundra_elenc``          ``tundra_elenc_x4``
+==================================  ========================  ========================
+Final database, SHA-256             ``f1fa281b0a5af80a...``   ``fd4b3f30cb18f6ef...``
+Cells placed                        63,455                    76,172
+Setup at SS, ``func``               +2.9 ps                   +16.0 ps
+Hold at FF                          +0.7 ps                   +8.5 ps
+Port registers' clock skew          15.2 ps                   15.2 ps
+Static IR drop, worse rail          1.18%                     1.16%
+Power, workload at TT               74.7 mW                   77.4 mW
+Models against sign-off, worst      -0.2 ps                   -0.2 ps
+==================================  ========================  ========================
+
+The released block's abstract is unchanged, since the ECO's cells and
+wires lie under the frozen obstructions. The derivative's abstract gains
+one M4 obstruction rectangle of 23 x 24 nm at x 0.133 um, y 66.48 um, a
+block wire beside a west pin, since every net was routed again. The
+timing models are written again from the ECOs' layouts and carry the port
+margins of section 11, measured again. The mean clock arrivals of the
+released block are within 0.2 ps of section 5's. Those of the derivative
+moved by up to 0.4 ps from section 14.3's, to 304.6 ps for ``core_clk``
+and 335.3 ps for ``pclk`` at SS, 223.4 and 247.5 ps at TT, and 178.1 and
+196.0 ps at FF.

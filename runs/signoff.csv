@@ -44,3 +44,18 @@ tundra_elenc_x4,setup_slack_ns,0.006608
 tundra_elenc_x4,synth_cells,73555
 tundra_elenc_x4,timed_endpoints,44640
 tundra_elenc_x4,wire_length_um,440032
+tundra_elenc_x4_eco1,bench_cycles_per_tile,16
+tundra_elenc_x4_eco1,bench_latency_cycles,69
+tundra_elenc_x4_eco1,cell_area_um2,11387.2
+tundra_elenc_x4_eco1,core_area_um2,28070.6
+tundra_elenc_x4_eco1,die_area_um2,29568.2
+tundra_elenc_x4_eco1,excepted_endpoints,866
+tundra_elenc_x4_eco1,exceptions,22
+tundra_elenc_x4_eco1,hold_slack_ns,0.008487
+tundra_elenc_x4_eco1,max_delays_ns,0.941
+tundra_elenc_x4_eco1,period_ns,0.941
+tundra_elenc_x4_eco1,power_mw,77.3603
+tundra_elenc_x4_eco1,setup_slack_ns,0.01604
+tundra_elenc_x4_eco1,synth_cells,73559
+tundra_elenc_x4_eco1,timed_endpoints,44640
+tundra_elenc_x4_eco1,wire_length_um,440121
