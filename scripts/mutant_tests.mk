@@ -210,8 +210,9 @@ status=0; ( cd $(1) && timeout 900 sby -f -j $(MUTANT_EQUIV_JOBS) apb_if_equiv.s
 grep -h '\] DONE (\|summary: *\(successful\|failed\|reached\|unreached\)' $(1)/sby.log || true
 endef
 
-# mutant_equiv_done FOLDER, TASK, RESULT: the task's closing line
-mutant_equiv_done = grep -q -E "^SBY [0-9:]+ \[apb_if_equiv_$(2)\] DONE \($(3), rc=[0-9]+\)\$$" $(1)/sby.log
+# mutant_equiv_done FOLDER, TASK, RESULT: the task's closing line, whose
+# time stamp sby pads with a space before a one-digit hour
+mutant_equiv_done = grep -q -E "^SBY +[0-9:]+ \[apb_if_equiv_$(2)\] DONE \($(3), rc=[0-9]+\)\$$" $(1)/sby.log
 
 .PHONY: mutant-equiv mutant-equiv-selftest
 mutant-equiv: $(MUTANT_ORIGINAL)/rtl.stamp $(MUTANT_COPIES)/$(MUTANT_EQUIV_NAME)/rtl.stamp
