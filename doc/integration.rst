@@ -642,4 +642,7 @@ margins of section 11, measured again. The mean clock arrivals of the
 released block are within 0.2 ps of section 5's. Those of the derivative
 moved by up to 0.4 ps from section 14.3's, to 304.6 ps for ``core_clk``
 and 335.3 ps for ``pclk`` at SS, 223.4 and 247.5 ps at TT, and 178.1 and
-196.0 ps at FF.
+196.0 ps at FF. The trial chip tops of both ECOs routed from their
+abstracts with the results of sections 13 and 14.6, and their selftests
+rejected all four bad inputs. With the derivative's block metal moved onto
+the top's wires, 440 shapes were too close.

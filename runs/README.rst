@@ -63,6 +63,11 @@ Run   Subject                    Stage       WNS       TNS     Hold    Overflow 
       ``tundra_elenc``
 21    the same,                  routed,     +6.6      0       +7.8    0         0      11,379
       ``tundra_elenc_x4``        extracted                     at FF
+22    ECO 1 on the frozen        routed,     +2.9      0       +0.7    n/a       0      9,423
+      layout,                    extracted                     at FF
+      ``tundra_elenc``
+22    the same,                  routed,     +16.0     0       +8.5    n/a       0      11,387
+      ``tundra_elenc_x4``        extracted                     at FF
 ====  =========================  ==========  ========  ======  ======  ========  =====  =========
 
 Run 01's area is the synthesized area with the macros. Run 02's area is
@@ -73,4 +78,5 @@ and the area is the sign-off run's cell area without the macros. Runs 13
 to 15 are of ``tundra_elenc_x4``. Run 13's area is the synthesized area
 with the macros, and run 14's the placement report's with the macros, for
 the settings that the derivative keeps (its first placement read -119.1
-ps).
+ps). Run 22's overflow is n/a: the ECO's incremental global route
+printed no overflow line and wrote no congestion report.

@@ -8,137 +8,177 @@ the inverse path that gives the reconstruction to the frame writer. The
 repository holds two hardened blocks of the same RTL on ASAP7 at 941 ps
 (1.0625 GHz at SS), each with seven SRAM macros:
 
-- `tundra_elenc`, released and signed off, carries `LANES = 2` samples per
+- `tundra_elenc`, the released block, carries `LANES = 2` samples per
   cycle, set from the first synthesis: one tile every 32 cycles, one 4K120
   channel.
 - `tundra_elenc_x4`, the four-lane derivative, holds one `tundra_elenc`
   with `LANES = 4`: one tile every 16 cycles, 4.25 Gsamples/s, one 8K60
-  4:2:2 channel. It gives SIGNOFF PASS in both modes at SS, TT and FF
-  (run 18).
+  4:2:2 channel.
+
+Both blocks are handed over as ECO 1 on their frozen routed databases:
+the APB front end now serves or refuses every transfer around its own
+reset (interface specification, section 5.2). Each ECO gives SIGNOFF PASS
+in both modes at SS, TT and FF, and SIGNOFF PASS with `--release`, with
+nothing pending (run 22).
 
 ![Final routed layout](doc/layout.png)
 
-The picture shows the final routed layout of releases 1.0 and 1.1 (runs 09
-and 11): standard cells coloured by the unit that holds them (legend on
-the right, units in data-flow order from west to east), clock, repair and
-tap cells of the top level in light grey, the SRAM macros in dark grey
-with their hatched keep-outs, the reserved M7 channel outlined and hatched
-in red, and every block signal wire on M7 in black. No block wire lies in
-the channel.
+The picture shows the final routed layout of the released block with
+ECO 1 (run 22): standard cells coloured by the unit that holds them
+(legend on the right, units in data-flow order from west to east), clock,
+repair, tap and ECO cells of the top level in light grey, the SRAM macros
+in dark grey with their hatched keep-outs, the reserved M7 channel
+outlined and hatched in red, and every block signal wire on M7 in black.
+No block wire lies in the channel.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is commit 2c09aa7 and carries both blocks: `tundra_elenc`
-with the layout and views of releases 1.0 and 1.1, and the four-lane
-derivative `tundra_elenc_x4` with views of its own. Run 21 is its release
-run: in one clean checkout of commit 2c09aa7, with `build/` an empty link
-to a cache folder and an empty home folder, each block ran `make signoff
-THREADS=8 RECORD=1`, then `signoff run ... --release`, then `make
-handoff THREADS=8`, each as one command, the two blocks side by side.
-Every step exited with status 0: SIGNOFF PASS with nothing pending and
-SIGNOFF PASS with `--release` for both blocks, and both blocks' views,
-model comparisons and trial chip tops with their selftests built and
-passed. The records that the runs wrote equal the committed
-`runs/signoff.csv`. The final databases, the reports' figures (all but
-the simulation time), the views and the derivative's plain SDC equal
-those of run 20, an earlier release run of the same commit in which the
-hand-off targets ran one by one (`runs/21_release_2_0_handoff.rst`). Later
-commits add records, documents and one CI target
-(`mutant-tests-selftest`).
+Release 2.1 is commit e43b8b3 and carries ECO 1 of both blocks.
+The frozen RTL had a fault in the APB front end: `ready_held` reset to 1,
+so a write whose setup phase started at the first `pclk` edge after
+`presetn` rose completed OKAY after one access cycle with no effect, and a
+transfer offered while the APB side was in reset completed OKAY without
+effect. `eco/eco1_apb_reset.patch` mends `rtl/elenc_apb_if.sv` in a copy of
+the RTL, and `eco/eco1.tcl` makes the same change on each block's frozen
+final database with 75 cells. The frozen flow's extraction, hold session,
+threshold swap, fill and GDS stages then close the layout
+(`runs/22_eco1.rst`).
+
+The frozen RTL, constraints, flow scripts and settings are unchanged, so
+`make` rebuilds each frozen database first: run 22 rebuilt release 1.0's
+(SHA-256 `38d152dc...`) and the derivative's of release 2.0
+(`19c481427bf5de6e...`) from this repository. Sign-off of the ECOs is
+configured in `signoff/tundra_elenc_eco1.toml` and
+`signoff/tundra_elenc_x4_eco1.toml`, each with the block's locked limits
+and a `[frozen]` table that holds the final layout to its frozen start:
+ports, pins, pin order, outline, clock tree, every frozen cell in place
+and M8 and M9 unchanged. The frozen configurations
+(`signoff/tundra_elenc.toml`, `signoff/tundra_elenc_x4.toml`) now fail the
+locked bench's `apb_reset` run, which is the fault, so they are no longer
+signed off or run in CI. Releases 1.0, 1.1 and 2.0 remain at commits
+2f77a14, e8ee81f and 2c09aa7. No script or patch of an earlier ECO was
+retired, since every one still runs in the frozen builds.
+
+Run 22 was made in the working checkout while the ECO was built, with
+each block's layout stages, `make signoff THREADS=8 RECORD=1`, `signoff
+run ... --release` and the hand-off targets as separate commands. It was
+not repeated as one command from a clean checkout of e43b8b3. Each
+sign-off run records the SHA-256 of every file that it read, and the
+committed ones among them equal e43b8b3's. No file that the layout stages
+read changed after they ran.
 
 ## Targets and results: tundra_elenc
 
-The figures below come from runs 20 and 21, which gave the same figures.
-The released block's `make signoff` built the layout from synthesis, gave
-SIGNOFF PASS and passed every own check and the models' comparison in
-59 min 39 s on 8 threads beside the derivative's run in run 21 (56 min
-52 s in run 20), with 11.4 GB as the largest resident set. Its final
-database equals release 1.0's byte for byte. The figures equal those of
-run 11, the release run of release 1.1 (commit e8ee81f). Release 1.0 is
-built from its own commit as before (runs 08 and 09).
-
-The released block is frozen as a whole. The derivative's changes to
-files that its build reads (the RTL's `LANES = 4` code, the flow's design
-selection and settings, and in the derivative's closure the scan enable
-tree, the SRAM clock branches and the hold session as settings that the
-released block leaves off) were each followed by a rebuild, and its final
-database stayed equal to release 1.0's, SHA-256 `38d152dc...`: runs 13
-and 16, rebuilds of commits f341d83 and c7565fb (runs 17 and 18), and the
-release runs 20 and 21.
+The figures below come from run 22, `make DESIGN=tundra_elenc signoff
+THREADS=8 RECORD=1` of the ECO (the ECO's layout stages took 13 minutes on
+8 threads and the rest of `make signoff` 20 min 42 s, at most 9.8 GB,
+beside the derivative's layout run), then `signoff run
+signoff/tundra_elenc_eco1.toml --release` and `make handoff`. The ECO's
+final database has the SHA-256 `f1fa281b0a5af80a...`. Against the frozen
+layout, sign-off's `frozen` check counts 75 cells added, 0 moved, removed
+or resized, and 144 nets routed again.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 20, 21 |
-| Throughput, sustained, all levels nonzero | one tile per 32 cycles at LANES = 2 | 32 cycles per tile | 20, 21, bench run `workload` |
-| Latency, first input to first reconstructed sample | five tile periods, 160 cycles at LANES = 2 | 105 cycles | 20, 21, bench run `workload` |
-| Coverage, all runs | 90% of lines and branches | 100% and 100%, 3 exclusions with reasons | 20, 21 |
-| Mutants | 85% of 30 and 70% of 20 | 28 of 30 and 18 of 20 | 20, 21 |
-| Cell count (estimate) | about 49,000 | 60,763 synthesized, 63,380 placed with scan, clock and hold cells | 20, 21 |
-| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 25,726 um2 | 196.452 x 130.950 um (25,725 um2), 52.4% placed | 20, 21 |
-| Setup at SS, routed, extracted | >= 0 in both modes | +2.9 ps (`func`), +796 ps (`shift`) | 20, 21 |
-| Hold at SS, TT and FF, routed, extracted | >= 0 in both modes | +0.7 ps at FF, in `func` and `shift` | 20, 21 |
-| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.267 ns at SS | 20, 21 |
-| Clock pin slew at TT | 60 ps | 36.2 ps, none over | 20, 21 |
-| Port registers' clock skew | 47 ps | 15.2 ps | 20, 21 |
-| SLVT share | at most 32% | 13.7% | 20, 21, `make vt-share` |
-| Routing | no overflow, no violation | 0 overflow, 0 violations, no open or short | 20, 21 |
-| No block routing on the reserved M7 tracks | none | none of 2,014 M7 shapes lies in the channel | 20, 21, `make check-m7-channel` |
-| LVS (metal traced to every pin) | pass | pass | 20, 21 |
-| Static IR drop | at most 3% per rail | 1.18% VDD, 0.91% VSS | 20, 21 |
-| DRC | no class of error beyond a stock block's | 0 judged markers | 20, 21 |
-| Power, workload at TT | reported | 74.7 mW (54.1 mW in the SRAMs) | 20, 21 |
-| Hand-off views | equal to the rebuilt ones | equal (`rebuilt` check) | 20, 21 |
-| Timing models against sign-off, every signal port | no port better by more than 1 ps | worst -0.2 ps, median 0.2 ps pessimistic, setup at SS (343 ports) and hold at FF (341) | 20, 21, `make handoff-compare` |
-| Trial chip top of two copies, routed from the abstract | no violation, every pin reached, M7 only in the channels | 0 violations, 1,984 pins reached, 256 of 256 bus wires in the channels, no wire within spacing of the block's own metal | 12, 20 and 21, `make trial-top` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 20, 21 |
+| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 22 |
+| Throughput, sustained, all levels nonzero | one tile per 32 cycles at LANES = 2 | 32 cycles per tile | 22, bench run `workload` |
+| Latency, first input to first reconstructed sample | five tile periods, 160 cycles at LANES = 2 | 105 cycles | 22, bench run `workload` |
+| Coverage, all runs | 90% of lines and branches | 100% and 100%, 3 exclusions with reasons | 22 |
+| Mutants | 85% of 30 and 70% of 20 | 28 of 30 and 18 of 20 | 22 |
+| Cell count (estimate) | about 49,000 | 60,767 synthesized, 63,455 placed with scan, clock, hold and ECO cells | 22 |
+| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 25,726 um2 | 196.452 x 130.950 um (25,725 um2), 52.4% placed | 22 |
+| Setup at SS, routed, extracted | >= 0 in both modes | +2.9 ps (`func`), +796 ps (`shift`) | 22 |
+| Hold at SS, TT and FF, routed, extracted | >= 0 in both modes | +0.7 ps at FF, in `func` and `shift` | 22 |
+| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.267 ns at SS | 22 |
+| Clock pin slew at TT | 60 ps | 36.2 ps, none over | 22 |
+| Port registers' clock skew | 47 ps | 15.2 ps | 22 |
+| SLVT share | at most 32% | 13.7% | 22, `make vt-share` |
+| Routing | no overflow, no violation | 0 violations, no open or short | 22 |
+| No block routing on the reserved M7 tracks | none | none of 2,014 M7 shapes lies in the channel | 22, `make check-m7-channel` |
+| LVS (metal traced to every pin) | pass | pass | 22 |
+| Static IR drop | at most 3% per rail | 1.18% VDD, 0.91% VSS | 22 |
+| DRC | no class of error beyond a stock block's | 0 judged markers | 22 |
+| Power, workload at TT | reported | 74.7 mW (54.1 mW in the SRAMs) | 22 |
+| Frozen layout | ports, pins, outline, clock tree and placement unchanged | unchanged; 75 cells added | 22 |
+| Hand-off views | equal to the rebuilt ones | equal (`rebuilt` check) | 22 |
+| Timing models against sign-off, every signal port | no port better by more than 1 ps | worst -0.2 ps, median 0.2 ps pessimistic, setup at SS (343 ports) and hold at FF (341) | 22, `make handoff-compare` |
+| Trial chip top of two copies, routed from the abstract | no violation, every pin reached, M7 only in the channels | 0 violations, 1,984 pins reached, 256 of 256 bus wires in the channels, no wire within spacing of the block's own metal; the selftest rejects all four bad inputs | 22, `make trial-top` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 22 |
 
 ## Targets and results: tundra_elenc_x4
 
 The derivative's RTL is frozen at commit 8976f21, and its outline is
 fixed at 210.600 x 140.400 um (29,568 um2) in
-`flow/settings/tundra_elenc_x4.tcl`. Its layout was closed in run 18
-(commit c7565fb, 56 minutes to GDS at 15.5 GB, sign-off 15 minutes). The
-figures below come from runs 20 and 21, the release runs of release 2.0,
-which gave the same figures. In each, `make DESIGN=tundra_elenc_x4 signoff
-THREADS=8 RECORD=1` rebuilt the same
-final database (SHA-256 `19c481427bf5de6e...`) from a clean checkout and
-gave SIGNOFF PASS with nothing pending, and `--release` after it. Run 15
-was its first full pass, and run 17 the pass that fixed the scan enable
-and the SRAM clocks.
+`flow/settings/tundra_elenc_x4.tcl`. Its frozen layout was closed in run
+18 (commit c7565fb) and released in release 2.0 (runs 20 and 21). The
+figures below come from run 22, `make DESIGN=tundra_elenc_x4 signoff
+THREADS=8 RECORD=1` of the ECO (the ECO's layout stages took 50 minutes on 8
+threads, with the hold session, and the rest of `make signoff` 30 min
+57 s at most 11.6 GB), then `signoff run
+signoff/tundra_elenc_x4_eco1.toml --release` and the hand-off targets. The
+ECO's final database has the SHA-256 `fd4b3f30cb18f6ef...`. Against the
+frozen layout, sign-off's `frozen` check counts 92 cells added (the ECO's
+75 and 17 delay cells of the hold session), 0 moved, removed or resized,
+and 32,883 nets routed again.
 
 ![Derivative's final routed layout](doc/layout_x4.png)
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 20, 21 |
-| Throughput, sustained, all levels nonzero | one tile per 16 cycles | 16.00 cycles per tile | 20, 21, bench run `workload` |
-| Latency, first input to first reconstructed sample | 80 cycles | 69 cycles | 20, 21, bench run `workload` |
+| Function, bit-exact to the model | every beat | 10 of 10 bench runs pass; 20 of 20 on the synthesized and final netlists | 22 |
+| Throughput, sustained, all levels nonzero | one tile per 16 cycles | 16.00 cycles per tile | 22, bench run `workload` |
+| Latency, first input to first reconstructed sample | 80 cycles | 69 cycles | 22, bench run `workload` |
 | Late QP never overwrites the forward array | no corrupted beat | every beat matches with the QP three cycles late; the control without the hold fires `write_after_read` | `make late-qp` |
-| Coverage, all runs | 90% of lines and branches | 100% and 100% | 20, 21 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; both survivors killed by `make mutant-tests` | 20, 21 |
-| Cell count (estimate) | about 49,000, limit 98,000 | 73,842 at first synthesis, 73,555 frozen, 76,080 placed | 13, 20, 21 |
-| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 29,569 um2 | 210.600 x 140.400 um (29,568 um2), 52.4% placed | 20, 21 |
-| Setup at SS, routed, extracted | >= 0 in both modes | +6.6 ps (`func`), +771 ps (`shift`) | 20, 21 |
-| Hold at SS, TT and FF | >= 0 in both modes | +7.8 ps at FF, +8.7 at TT, +9.6 at SS | 20, 21 |
-| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.308 ns at SS (an array select), scan enable 0.129 ns | 20, 21 |
-| Clock pin slew at TT | 60 ps | 36.9 ps | 20, 21 |
-| Port registers' clock skew | 47 ps | 14.6 ps | 20, 21 |
-| Clock arrivals about the mean (own check) | within 47 ps | 40.4 ps, skew 67.1 ps | 20, 21 |
-| SLVT share | at most 32% | 13.0% | 20, 21 |
-| Routing, DRC, LVS | no violation, pass | 0 overflow, 0 violations, 0 judged DRC markers, LVS pass | 20, 21 |
-| No block routing on the reserved M7 tracks | none | none in the channel | 20, 21 |
-| Static IR drop | at most 3% per rail | 1.16% | 20, 21 |
-| Power, workload at TT | reported | 77.4 mW (54.1 mW in the SRAMs) | 20, 21 |
-| Own checks | pass | scan shift through 16 chains of 665 to 666 flip-flops, four-state on both netlists, SLVT share, clocks, M7 channel | 20, 21 |
-| Hand-off views | equal to the rebuilt ones | equal (`rebuilt` check) | 20, 21 |
-| Timing models against sign-off, every signal port | no port better by more than 1 ps | worst -0.2 ps, median 0.2 ps pessimistic, setup at SS (343 ports) and hold at FF (341) | 19, 20, 21 |
-| Plain SDC of each mode against the flow's constraints | same path ends and slacks | 90,080 ends (`func`) and 48,266 (`shift`) at SS and FF, equal | 19, 20, 21, `make handoff-sdc-compare` |
-| Trial chip top of two copies, routed from the abstract | no violation, every pin reached, M7 only in the channels | 0 violations, 1,984 pins reached, 256 of 256 bus wires in the channels, no wire within spacing of the block's own metal | 20, 21, `make trial-top` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 20, 21 |
+| Coverage, all runs | 90% of lines and branches | 100% and 100% | 22 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; survivor 1 killed by `make mutant-tests`, survivor 98 proved equivalent by `make mutant-equiv` | 22 |
+| Cell count (estimate) | about 49,000, limit 98,000 | 73,842 at first synthesis, 73,559 in the ECO's netlist, 76,172 placed | 13, 22 |
+| Outline, fixed at RTL freeze | 1.5 : 1 at 47%, at most 29,569 um2 | 210.600 x 140.400 um (29,568 um2), 52.5% placed | 22 |
+| Setup at SS, routed, extracted | >= 0 in both modes | +16.0 ps (`func`), +770 ps (`shift`) | 22 |
+| Hold at SS, TT and FF | >= 0 in both modes | +8.5 ps at FF, +9.0 at TT, +9.7 at SS | 22 |
+| Slew, capacitance | 0.32 ns, Liberty limits | 0 pins over; worst 0.313 ns at SS (an array select) | 22 |
+| Clock pin slew at TT | 60 ps | 39.4 ps | 22 |
+| Port registers' clock skew | 47 ps | 15.2 ps | 22 |
+| Clock arrivals about the mean (own check) | within 47 ps | 40.7 ps, skew 68.0 ps | 22 |
+| SLVT share | at most 32% | 13.0% | 22 |
+| Routing, DRC, LVS | no violation, pass | 0 violations, 0 judged DRC markers, LVS pass | 22 |
+| No block routing on the reserved M7 tracks | none | none in the channel | 22 |
+| Static IR drop | at most 3% per rail | 1.16% VDD, 0.85% VSS | 22 |
+| Power, workload at TT | reported | 77.4 mW (54.1 mW in the SRAMs) | 22 |
+| Frozen layout | ports, pins, outline, clock tree and placement unchanged | unchanged; 92 cells added | 22 |
+| Own checks | pass | scan shift through 16 chains of 665 to 666 flip-flops, four-state on both netlists, SLVT share, clocks, M7 channel | 22 |
+| Hand-off views | equal to the rebuilt ones | equal (`rebuilt` check) | 22 |
+| Timing models against sign-off, every signal port | no port better by more than 1 ps | worst -0.2 ps, median 0.2 ps pessimistic, setup at SS (343 ports) and hold at FF (341) | 22 |
+| Plain SDC of each mode against the flow's constraints | same path ends and slacks | 90,080 ends (`func`) and 48,266 (`shift`) at SS and FF, equal; the selftest rejects a budget moved by 1 ps | 22, `make handoff-sdc-compare` |
+| Trial chip top of two copies, routed from the abstract | no violation, every pin reached, M7 only in the channels | 0 violations, 1,984 pins reached, 256 of 256 bus wires in the channels, no wire within spacing of the block's own metal; the selftest rejects all four bad inputs | 22, `make trial-top` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release`, nothing pending | 22 |
 
 ## Status
 
-Closed, released block `tundra_elenc`:
+Closed, both blocks, ECO 1:
+
+- `eco/`: the RTL patch, applied by make to a copy of the one file that it
+  changes, the ECO script on the frozen final database, the splice of the
+  ECO's netlist and the ECO's make rules. `design_eco1.json` and
+  `design_x4_eco1.json` name the patched file, and
+  `signoff/tundra_elenc_eco1.toml` and `signoff/tundra_elenc_x4_eco1.toml`
+  configure the ECOs' sign-off with the locked limits and a `[frozen]`
+  table.
+- The locked bench fails its `apb_reset` run on the frozen RTL and passes
+  on the patched RTL, at both `LANES` values. `make apb-reset-test` runs
+  the project's own APB reset bench on the patched RTL in CI, and its
+  selftest shows it failing on the frozen RTL (`tb/README.rst`,
+  section 5.4).
+- Sign-off of both ECOs: SIGNOFF PASS with nothing pending, and SIGNOFF
+  PASS with `--release` (run 22), with the records in `runs/signoff.csv`.
+  The own checks pass. The released block's abstract is unchanged, the
+  derivative's gains one M4 obstruction rectangle, and the timing models
+  are rebuilt from the ECOs' layouts. All are committed in `views/`.
+- The interface specification states the APB reset behaviour
+  (section 5.2) and the rules that verification needs on access time,
+  `pclk`, `STATUS` sampling, `CAPTURED`, the frame fetch and both resets.
+
+Closed, released block `tundra_elenc` (frozen at release 1.0, handed over
+with ECO 1):
 
 - Specification with floorplan, power grid and clock sections, interface
   specification, integration notes and review table (`doc/`).
@@ -167,16 +207,16 @@ Closed, released block `tundra_elenc`:
   to sign-off's slack, and a trial chip top of two copies with an M7 bus
   through both channels is routed from the abstract (integration notes,
   sections 11 and 13).
-- Sign-off: SIGNOFF PASS of `signoff run signoff/tundra_elenc.toml
-  --release` at the one level, `tundra_elenc`, both modes at SS, TT and FF,
-  from one clean `make signoff` of commit 2c09aa7 (release 2.0, runs 20
-  and 21),
-  as of commit e8ee81f (release 1.1, run 11), with nothing in
-  `signoff/pending`.
-- Own checks on run 11's layout pass (scan shift through 16
-  chains of 587 flip-flops, four-state on both netlists, SLVT share,
-  clocks, utilization and insertion delay, M7 channel), and each fails on a
-  bad input (`make own-checks-selftest`, `make check-m7-selftest`).
+- Sign-off of the frozen block: SIGNOFF PASS with `--release` from one
+  clean `make signoff` of commit 2c09aa7 (release 2.0, runs 20 and 21),
+  with the bench of that commit. With ECO 1: SIGNOFF PASS and SIGNOFF
+  PASS with `--release` of `signoff/tundra_elenc_eco1.toml` (run 22), with
+  nothing in `signoff/pending`.
+- Own checks on the ECO's layout pass (scan shift through 16 chains of
+  587 flip-flops, four-state on both netlists, SLVT share, clocks,
+  utilization and insertion delay, M7 channel), and each fails on a bad
+  input (`make own-checks-selftest`, `make check-m7-selftest`, last run on
+  run 11's layout).
 
 Closed, four-lane derivative `tundra_elenc_x4`:
 
@@ -193,16 +233,17 @@ Closed, four-lane derivative `tundra_elenc_x4`:
   0x454C0101.
 - The testbench `tb/tundra_elenc_x4_tb.sv`, generated from the locked one
   by `scripts/gen_x4_bench.tcl` and checked against it in CI; all ten runs
-  pass at 16.00 cycles per tile and 69 cycles of latency; `make late-qp`;
-  `make mutant-tests`, which kills the two mutants that the sign-off
-  mutant check leaves (a vector case in `tests/mutant_cases` and an APB
-  reset testbench in `tests/apb_reset`).
-- Sign-off: SIGNOFF PASS in both modes at SS, TT and FF with nothing
-  pending, and SIGNOFF PASS with `--release`, from one clean `make
-  DESIGN=tundra_elenc_x4 signoff` of commit 2c09aa7 (release 2.0, runs 20
-  and 21),
-  with the record in `runs/signoff.csv`. The own checks pass and each
-  fails on a bad input (run 18).
+  pass on the patched RTL at 16.00 cycles per tile and 69 cycles of
+  latency; `make late-qp`; `make mutant-tests`, which kills survivor 1 of
+  the sign-off mutant check with a vector case in `tests/mutant_cases`;
+  `make mutant-equiv`, which proves survivor 98 equivalent on the patched
+  RTL under legal APB traffic with a SymbiYosys miter, and whose selftest
+  fails on the frozen RTL (`tb/README.rst`, section 5.2).
+- Sign-off of the frozen block: SIGNOFF PASS with `--release` from one
+  clean `make DESIGN=tundra_elenc_x4 signoff` of commit 2c09aa7 (release
+  2.0, runs 20 and 21). With ECO 1: SIGNOFF PASS and SIGNOFF PASS with
+  `--release` of `signoff/tundra_elenc_x4_eco1.toml` (run 22). The own
+  checks pass, and each fails on a bad input (run 18).
 - Hand-off (`make DESIGN=tundra_elenc_x4 handoff`): the views of the
   released block under the derivative's name, with a plain SDC of each
   mode written by the timer and compared end by end with the flow's
@@ -217,12 +258,34 @@ Closed, four-lane derivative `tundra_elenc_x4`:
   it again, ahead of the threshold swaps. How each class of high-fanout net
   is built, with its worst slew, is in `runs/18_x4_signoff.rst`.
 
+Open, and weaknesses found, ECO 1:
+
+- Release 2.1 has no release run from a clean checkout as one command
+  per block (runs 20 and 21 did that for release 2.0). Run 22 signed off
+  both ECOs in the working checkout.
+- The frozen configurations, `signoff/tundra_elenc.toml` and
+  `signoff/tundra_elenc_x4.toml`, fail the locked bench's `apb_reset` run,
+  which is the fault that ECO 1 mends. They stay for the frozen builds and
+  are no longer signed off or run in CI.
+- The netlist that sign-off's `equiv` check compares with each ECO's
+  layout is the frozen synthesis with the front end's module from the
+  ECO's synthesis. The ECO's own synthesis of the whole released block
+  maps three unchanged modules differently (61,005 cells against 60,770),
+  and no check compares the layout with that netlist. The `rtl` check
+  compares the layout with the patched RTL itself, with the undecided
+  points listed below for each block.
+- Survivor 98 is proved equivalent only under the miter's assumptions: a
+  legal APB master, or one idle while `presetn` is low, `rst_n` from the
+  two-flop synchronizer, and the clock gate as its cell model.
+- In the derivative's ECO, routing only the changed nets stopped with
+  DRT-1231 on an untouched pin, so every net was routed again.
+
 Open, and weaknesses found, derivative:
 
-- The array selects come within 12 ps of the slew limit at SS (0.308 ns).
-- Hold at FF has 7.8 ps to spare, setup at SS 6.6 ps. The hold session
-  routes every net again, because routing only the changed nets stopped
-  with DRT-1231 on an untouched pin (run 17).
+- The array selects come within 7 ps of the slew limit at SS (0.313 ns).
+- Hold at FF has 8.5 ps to spare, setup at SS 16.0 ps. The hold
+  session routes every net again, because routing only the changed nets
+  stopped with DRT-1231 on an untouched pin (run 17).
 - The incremental global route after repair stops with GRT-0229 (an edge
   usage of 65535 at the left edge of the east macro column, run 17), so
   the derivative's flow routes every net again after repair.
@@ -233,12 +296,17 @@ Open, and weaknesses found, derivative:
 - As for the released block, no DRC deck was run on the trial top merged
   with the block's GDS, and the top was not timed.
 - The sign-off mutant check still counts two survivors (29 of 30 and 19
-  of 20), since it runs only the bench's ten runs; `make mutant-tests`
-  kills both, and its selftest runs in CI (`tb/README.rst`,
-  section 5.2).
+  of 20), since it runs only the bench's ten runs and cannot decide
+  survivor 98. `make mutant-tests` kills survivor 1 and `make
+  mutant-equiv` proves survivor 98 equivalent, both in CI with their
+  selftests (`tb/README.rst`, section 5.2).
 - With the QP three cycles late, the held copy of `make late-qp` keeps
   every beat but gives 16.49 cycles per tile, as the loop then has no
   slack; no register may be added in the rate-control loop.
+- Sign-off's `rtl` check of the derivative's ECO is not a full proof: 13
+  of 33,481 compare points rest on 20,000 random cycles in 64 runs, with no
+  difference. They are `u_core.u_dct_row.out_data[6]` and `[7]` and
+  `u_core.u_quant.beat_magnitude_sum[4]` to `[16]`.
 - The inverse column pass is larger at `LANES = 2` (9,311 cells) than at
   `LANES = 4` (7,146), because its two-lane form was never reduced.
 
@@ -249,7 +317,9 @@ Open, and weaknesses found, released block:
   timing of the extracted layout gives the same figure as sign-off.
 - Repair after routing that adds cells: both attempts at routing repaired
   nets incrementally failed (runs/05), so design rules and hold keep
-  margins before routing and the ECO stage only swaps thresholds.
+  margins before routing and the frozen flow's ECO stage only swaps
+  thresholds. ECO 1 adds its cells on the routed layout and routes their
+  nets again, which routed clean.
 - The comparison of the synthesized netlist with the RTL (sign-off's `rtl`
   check) is not a full proof: 13 of 29,654 compare points rest on 20,000
   random cycles in 64 runs, with no difference. They are registers of the
@@ -274,7 +344,8 @@ Open, and weaknesses found, released block:
   merged with the block's GDS. OpenROAD's global router does not use the
   reserved channel over an obstructed M6, so the trial top guides the bus
   on M7 by script (integration notes, section 13).
-- The mutant check counts four survivors, because its proof does not decide
+- The mutant check counts four survivors (on the patched RTL as on the
+  frozen), because its proof does not decide
   them within its time limit. None changes an output of the RTL while
   `scan_en` is low (`tb/README.rst`, section 4). The pointer test in the
   input buffer is equivalent in every mode; the commitment flag in the rate
@@ -294,7 +365,8 @@ Open, and weaknesses found, released block:
 The project needs the machine's `signoff` command (the sign-off), and
 OpenROAD-flow-scripts with OpenROAD, Yosys with `read_slang`, Verilator 5,
 Icarus Verilog, KLayout, Python 3 with pytest and KLayout's `klayout`
-module, GNU make, GNU time and `jq`. The ASAP7 platform of the flow is used where it lies; no kit file is
+module, GNU make, GNU time, GNU patch, `jq`, and SymbiYosys with Yices.
+The ASAP7 platform of the flow is used where it lies; no kit file is
 copied into this repository.
 
 ## Running
@@ -305,26 +377,37 @@ The test command, which CI runs, is:
 make ci
 ```
 
-It runs the model's tests and the vector check, for each block the bench,
-coverage and the mutant analysis through `signoff`, the derivative's bench
-generator check and selftest and `make late-qp`, and for each block the
-flow through global placement with the constraint, floorplan and
-`signoff --early` checks, the derivative's constraint selftest and
-`make mutant-tests` with its selftest. A dry run of commit 4d7f077 on a
-clean clone with an empty home folder took 14 minutes (run 21). Every target below builds the released block, and
-with `DESIGN=tundra_elenc_x4` the derivative, in folders of its own
-(`build/flow_x4`, `build/signoff_x4`, `build/checks_x4`). Other targets:
+It runs the model's tests and the vector check, for each block's ECO the
+bench, coverage and the mutant analysis through `signoff` on the patched
+RTL, the derivative's bench generator check and selftest, `make late-qp`,
+`make apb-reset-test`, `make mutant-tests` and `make mutant-equiv` with
+their selftests, for each frozen block the flow through global placement
+with the constraint, floorplan and `signoff --early` checks, the
+derivative's constraint selftest, and `signoff --early` on each ECO's
+synthesis. A dry run of commit e43b8b3 on a clean clone with an empty
+home folder passed in 20 min 28 s, partly beside the derivative's trial
+top selftest (run 22).
+
+Every target below builds the released block with ECO 1, and with
+`DESIGN=tundra_elenc_x4` the derivative with ECO 1, in folders of their
+own (`build/flow_eco1`, `build/signoff_eco1`, `build/checks_eco1`,
+`build/handoff_eco1`, and `_x4_eco1` for the derivative). The ECO's
+layout stages first make the frozen block's final database in its own
+folders (`build/flow`, `build/flow_x4`). With `ECO=` every target builds
+the frozen block, whose bench now fails its `apb_reset` run. Other
+targets:
 
 | Target | What it does |
 |---|---|
-| `make synth` | flow synthesis, cells by unit in `build/flow/reports/synth_units.txt` |
-| `make place` | synthesis to detailed placement |
+| `make synth` | flow synthesis of the patched RTL, cells by unit in `build/flow_eco1/reports/synth_units.txt` |
+| `make place ECO=` | the frozen block's synthesis to detailed placement |
+| `make eco-rtl` | the copy of the RTL with the ECO's patches |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | the same with the mutant analysis |
 | `make vectors` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make coverage` | the bench with coverage |
-| `make rebuild` | synthesis to GDS on 8 threads, 31 minutes in run 11 (95 in run 09, on a slower machine) |
-| `make signoff` | `rebuild`, the hand-off views, the full sign-off run, the own checks, the sign-off excerpts and the hold report, with time and peak memory; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` judges the release bars (the command takes them only in separate runs); 56 minutes in run 11 (2 hours 10 minutes in run 09) |
+| `make rebuild` | the frozen block from synthesis to its final database, then the ECO's synthesis, script, closing stages and GDS on 8 threads; in run 22 the frozen released block took 45 minutes and its ECO 13 |
+| `make signoff` | `rebuild`, the hand-off views, the full sign-off run, the own checks, the sign-off excerpts and the hold report, with time and peak memory; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` judges the release bars (the command takes them only in separate runs); 20 min 42 s after `rebuild` for the released block in run 22 |
 | `make handoff-views` | GDS, abstract with the pins open, Liberty at SS and FF with port margins, netlist, SPEF, SDC and chain order in `build/handoff` |
 | `make handoff` | the layout and the full sign-off run where they are missing, `handoff-views`, the sign-off verdict and excerpts, the models' slack against sign-off's at every signal port (`handoff-compare`, and `handoff-compare-selftest` on the models without margins) and the trial chip top (`trial-top`, `trial-top-selftest`) |
 | `make handoff-sdc-compare`, `make handoff-sdc-compare-selftest` | with `DESIGN=tundra_elenc_x4`: the final layout timed with the plain SDC of each mode and with the flow's constraints, in OpenROAD and in OpenSTA alone, every path end compared; the selftest moves one budget by 1 ps |
@@ -334,7 +417,9 @@ with `DESIGN=tundra_elenc_x4` the derivative, in folders of its own
 | `make layout-picture` | `doc/layout.png` from the final database, `doc/layout_x4.png` for the derivative |
 | `make bench-x4-generate`, `make bench-x4-check`, `make bench-x4-selftest` | writes the derivative's bench from the locked one, checks the committed copy, and tests the generator on bad inputs |
 | `make late-qp` | the derivative with its QP three cycles late, with and without the read start hold, built with assertions |
-| `make mutant-tests`, `make mutant-tests-selftest` | the derivative's two sign-off mutant survivors, each patched into a copy of `rtl/` and killed by its own test; the selftest checks that inert patches are reported as survivors |
+| `make mutant-tests`, `make mutant-tests-selftest` | the derivative's sign-off mutant survivor 1, patched into a copy of the patched RTL and killed by its own test; the selftest checks that inert patches are reported as survivors |
+| `make mutant-equiv`, `make mutant-equiv-selftest` | survivor 98 proved equivalent on the patched RTL by a SymbiYosys miter; the selftest requires the same miter to fail on the frozen RTL |
+| `make apb-reset-test`, `make apb-reset-test-selftest` | the APB reset bench of `tests/apb_reset` on the patched RTL, and on the frozen RTL, where it must fail |
 | `make constraints-selftest` | the constraint check on a copy of the derivative's constraints with a misnamed register (with `DESIGN=tundra_elenc_x4`) |
 
 `build/` holds every generated file and may be a link to a cache folder.
@@ -344,10 +429,11 @@ with `DESIGN=tundra_elenc_x4` the derivative, in folders of its own
 | Folder | Content |
 |---|---|
 | `doc/` | specification, interface specification, integration notes, design review |
-| `rtl/` | RTL, one module per file; `rtl/sim/` holds the SRAM simulation models |
+| `rtl/` | frozen RTL, one module per file; `rtl/sim/` holds the SRAM simulation models |
+| `eco/` | ECO 1: the RTL patch, the script on the frozen database, the netlist splice and the make rules |
 | `tb/` | testbench, and the derivative's testbench generated from it |
 | `model/` | reference model and vector generator |
-| `tests/` | model tests, generated vector cases, the late QP patches (`tests/late_qp/`), and the mutant tests (`tests/mutants/`, `tests/mutant_cases/`, `tests/apb_reset/`) |
+| `tests/` | model tests, generated vector cases, the late QP patches (`tests/late_qp/`), the mutant tests and proof (`tests/mutants/`, `tests/mutant_cases/`, `tests/mutant_equiv/`) and the APB reset bench (`tests/apb_reset/`) |
 | `constraints/` | SDC for the `func` and `shift` modes of each block |
 | `flow/` | flow configuration, stage scripts and each block's settings (`flow/settings/`) |
 | `scripts/` | checks and report scripts |
