@@ -162,7 +162,13 @@ beside the derivative's trial top selftest.
 =============
 
 No check compares the layout with the ECO's own synthesis of the whole
-block, whose unchanged modules ABC mapped differently; ``equiv`` uses
-the spliced netlist and ``rtl`` the patched RTL. The own checks'
-selftests were not run again on the ECOs' layouts. No DRC deck was run on
-the trial tops merged with the blocks' GDS.
+block, whose unchanged modules ABC mapped differently. ``equiv`` uses the
+spliced netlist and ``rtl`` the patched RTL. No DRC deck was run on the
+trial tops merged with the blocks' GDS, and release 2.1 has no release
+run from a clean checkout.
+
+After the runs above, ``make own-checks-selftest`` and ``make
+check-m7-selftest`` were run on both ECOs' layouts. Every check failed on
+its bad input: the unknown ``src_ready``, the swapped scan flops, the
+clock gate tied off in shift, the SLVT excess, the register moved to the
+clock root and the M7 wire in the channel.

@@ -215,8 +215,7 @@ with ECO 1):
 - Own checks on the ECO's layout pass (scan shift through 16 chains of
   587 flip-flops, four-state on both netlists, SLVT share, clocks,
   utilization and insertion delay, M7 channel), and each fails on a bad
-  input (`make own-checks-selftest`, `make check-m7-selftest`, last run on
-  run 11's layout).
+  input (`make own-checks-selftest`, `make check-m7-selftest`, run 22).
 
 Closed, four-lane derivative `tundra_elenc_x4`:
 
@@ -243,7 +242,7 @@ Closed, four-lane derivative `tundra_elenc_x4`:
   clean `make DESIGN=tundra_elenc_x4 signoff` of commit 2c09aa7 (release
   2.0, runs 20 and 21). With ECO 1: SIGNOFF PASS and SIGNOFF PASS with
   `--release` of `signoff/tundra_elenc_x4_eco1.toml` (run 22). The own
-  checks pass, and each fails on a bad input (run 18).
+  checks pass, and each fails on a bad input (runs 18 and 22).
 - Hand-off (`make DESIGN=tundra_elenc_x4 handoff`): the views of the
   released block under the derivative's name, with a plain SDC of each
   mode written by the timer and compared end by end with the flow's
