@@ -121,8 +121,9 @@ every 40 um.
 ========
 
 ``core_clk`` and ``pclk`` are asynchronous to each other in the functional
-mode. ``pclk`` runs at up to 100 MHz, at any ratio and phase to
-``core_clk``, and may stop while no APB transfer is in flight. The APB request, its acknowledge and the core's reset state cross
+mode. ``pclk`` runs at up to 100 MHz and no faster than ``core_clk``, at
+any phase to it, and may stop while no transfer is in flight. The APB
+request, its acknowledge and the core's reset state cross
 through two-flop synchronizers, and the fields held with the request and
 with the acknowledge cross as qualified data. Each crossing is bounded by a
 maximum delay of one core period, 941 ps, and has no hold check. The

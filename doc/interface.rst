@@ -159,8 +159,8 @@ of the block specification.
 ----------------
 
 The registers are reached over APB4 in the ``pclk`` domain. ``pclk`` runs
-at up to 100 MHz, at any ratio and phase to ``core_clk``, and may stop while
-no transfer is in flight. Every access that the core serves takes at least
+at up to 100 MHz and no faster than ``core_clk``, at any phase to it, and
+may stop while no transfer is in flight. Every access that the core serves takes at least
 four ``pclk`` cycles, because it crosses to the core domain and back. One
 refused because the core is in reset completes in three. ``apb_pready`` is
 low until the transfer completes. Addresses are byte addresses of 32-bit
@@ -171,8 +171,10 @@ words, and ``apb_paddr[1:0]`` is ignored.
 * an address that is not in the map below;
 * a write to a read-only register;
 * a write whose ``apb_pstrb`` is not ``4'b1111``;
-* any transfer while the core domain is in reset;
-* any transfer that completes while the APB side is in reset (section 5.2).
+* any transfer while the core domain is in reset.
+
+A transfer that completes while the APB side is in reset is also refused,
+though a write that the core had already seen takes effect (section 5.2).
 
 A read that fails returns zero. ``apb_prdata`` changes only in the cycle in
 which a transfer completes, and holds its value between transfers. Around an
@@ -338,8 +340,8 @@ for at least three ``pclk`` cycles with ``pclk`` running.
 While the APB side is in reset, ``apb_pready`` is high, ``apb_prdata`` is
 zero and the request to the core is low. A transfer that completes then is
 refused with ``apb_pslverr`` and zero read data. A request in flight is
-dropped: a write that the core had already seen takes effect, and any other
-has none. ``apb_prdata`` may change in the two ``pclk`` cycles after
+dropped: a write that the core had already seen takes effect, even when it
+is refused, and any other has none. ``apb_prdata`` may change in the two ``pclk`` cycles after
 ``presetn`` falls. The core keeps running and no stream is disturbed. A
 transfer whose setup phase starts at the first ``pclk`` edge after
 ``presetn`` rises is served normally.

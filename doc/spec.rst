@@ -396,10 +396,11 @@ Instance          Macro                Used         Content
 ``u_curve_ram``   fakeram7_64x256      64 x 256     64 curves of 8 pieces
 ================  ===================  ===========  =============================
 
-A slot is 16 words, one tile. The input buffer holds eight tiles, so input
-is held off only when the back end has been blocked for more than seven tile
-periods. Input is also held off while 128 base beats are in flight
-(interface specification, section 2.6), as in a ``rec_ready`` pause. The level store holds sixteen tiles, which matches the lag of 16
+A slot is 16 words, one tile. The input buffer holds eight tiles, so it
+alone holds input off only when the back end has been blocked for more than
+seven tile periods. Input is also held off while 128 base beats are in
+flight (interface specification, section 2.6), as in a ``rec_ready`` pause.
+The level store holds sixteen tiles, which matches the lag of 16
 tiles between a tile and the bit count that rate control needs. The output
 store holds eight tiles, enough to ride out a ``rec_ready`` pause of over 200
 cycles without stopping the back end at ``LANES = 2``.

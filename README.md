@@ -278,6 +278,15 @@ Open, and weaknesses found, ECO 1:
   two-flop synchronizer, and the clock gate as its cell model.
 - In the derivative's ECO, routing only the changed nets stopped with
   DRT-1231 on an untouched pin, so every net was routed again.
+- APB front end, both blocks: with `core_clk` much slower than `pclk`
+  (failures were reported from 1.7 times the `pclk` period), an APB reset
+  that cuts a transfer can corrupt the next transfer, since the dropped
+  request's acknowledge is still on its way when the next request is
+  raised. The interface specification, section 3.1, therefore allows
+  `pclk` no faster than `core_clk`. No bench in this repository runs
+  `pclk` faster than `core_clk`, so neither the failure nor the bound was
+  simulated here. A write that the core had already seen when an APB reset
+  cut it takes effect even when it is refused (section 5.2).
 
 Open, and weaknesses found, derivative:
 
