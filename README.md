@@ -67,6 +67,12 @@ sign-off run records the SHA-256 of every file that it read, and the
 committed ones among them equal e43b8b3's. No file that the layout stages
 read changed after they ran.
 
+Commits after e43b8b3 change only the README, the run records,
+`tb/README.rst` and the documents in `doc/`, which are handed over as they
+stand at the latest commit. No RTL, bench, constraint, flow, view or
+sign-off file changed, and the derivative's bench generator, which reads
+`doc/spec.rst` and `doc/interface.rst`, still writes the committed bench.
+
 ## Targets and results: tundra_elenc
 
 The figures below come from run 22, `make DESIGN=tundra_elenc signoff
