@@ -35,16 +35,34 @@ MUTANT_VERILATOR = verilator --binary --timing --assert --timescale 1ns/1ps -Wno
 # ----------------------------------------------------------------------
 # tests
 # ----------------------------------------------------------------------
-# Each test is named after its patch in tests/mutants and gives the
-# bench top, its source, the run's plusargs and the error that the
-# mutant must raise.
-MUTANT_NAMES = dequant_lower_bound
+# Each test gives its patch in tests/mutants (its own name by default),
+# the bench top and its source, the run's plusargs and the error that the
+# mutant must raise. Tests of one patch share its copy.
+MUTANT_NAMES = dequant_lower_bound quant_reciprocal_42 quant_reciprocal_42_x4
 
 dequant_lower_bound_TOP    = tundra_elenc_x4_tb
 dequant_lower_bound_BENCH  = tb/tundra_elenc_x4_tb.sv
 dequant_lower_bound_DATA   = $(wildcard $(MUTANT_CASES)/low_bound/*.hex)
 dequant_lower_bound_RUN    = +test=apb_regs +seed=15 +cases=$(MUTANT_CASES) +case=low_bound
 dequant_lower_bound_KILLED = ^ERROR [0-9.]+ ns: rec_ tile [0-9]+ beat [0-9]+: data
+
+# The QP sweep codes tile g at QP field g, so the fault at QP 42 shows in
+# the levels of tile 42, on the released block and on the derivative.
+quant_reciprocal_42_TOP       = tundra_elenc_tb
+quant_reciprocal_42_BENCH     = tb/tundra_elenc_tb.sv
+quant_reciprocal_42_DATA      = $(wildcard $(MUTANT_CASES)/qp_sweep/*.hex)
+quant_reciprocal_42_RUN       = +test=apb_regs +seed=20 +cases=$(MUTANT_CASES) +case=qp_sweep
+quant_reciprocal_42_KILLED    = ^ERROR [0-9.]+ ns: coef_ tile 42 beat [0-9]+: data
+
+quant_reciprocal_42_x4_PATCH  = quant_reciprocal_42
+quant_reciprocal_42_x4_TOP    = tundra_elenc_x4_tb
+quant_reciprocal_42_x4_BENCH  = tb/tundra_elenc_x4_tb.sv
+quant_reciprocal_42_x4_DATA   = $(quant_reciprocal_42_DATA)
+quant_reciprocal_42_x4_RUN    = $(quant_reciprocal_42_RUN)
+quant_reciprocal_42_x4_KILLED = $(quant_reciprocal_42_KILLED)
+
+mutant_patch   = $(or $($(1)_PATCH),$(1))
+MUTANT_PATCH_NAMES = $(sort $(foreach name,$(MUTANT_NAMES),$(call mutant_patch,$(name))))
 
 # ----------------------------------------------------------------------
 # copies and builds
@@ -86,10 +104,13 @@ $(1): $(2) $($(3)_DATA)
 	timeout 300 $(2) $($(3)_RUN) $(MUTANT_PERIOD) < /dev/null > $(1) 2>&1 || true
 endef
 
-$(foreach name,$(MUTANT_NAMES),$(eval $(call mutant_bench,$(MUTANT_ORIGINAL),$(MUTANT_ORIGINAL)/,$($(name)_TOP),$($(name)_BENCH),$(MUTANT_ORIGINAL)/rtl.stamp)))
-$(foreach name,$(MUTANT_NAMES),$(eval $(call mutant_bench,$(MUTANT_COPIES)/$(name),$(MUTANT_COPIES)/$(name)/,$($(name)_TOP),$($(name)_BENCH),$(MUTANT_COPIES)/$(name)/rtl.stamp)))
+# one build of each bench top in the original and in each copy
+mutant_first = $(firstword $(foreach name,$(MUTANT_NAMES),$(if $(filter $(1),$($(name)_TOP)),$(name))))
+MUTANT_TOP_NAMES = $(sort $(foreach top,$(sort $(foreach name,$(MUTANT_NAMES),$($(name)_TOP))),$(call mutant_first,$(top))))
+$(foreach name,$(MUTANT_TOP_NAMES),$(eval $(call mutant_bench,$(MUTANT_ORIGINAL),$(MUTANT_ORIGINAL)/,$($(name)_TOP),$($(name)_BENCH),$(MUTANT_ORIGINAL)/rtl.stamp)))
+$(foreach name,$(MUTANT_NAMES),$(eval $(call mutant_bench,$(MUTANT_COPIES)/$(call mutant_patch,$(name)),$(MUTANT_COPIES)/$(call mutant_patch,$(name))/,$($(name)_TOP),$($(name)_BENCH),$(MUTANT_COPIES)/$(call mutant_patch,$(name))/rtl.stamp)))
 $(foreach name,$(MUTANT_NAMES),$(eval $(call mutant_run,$(MUTANT_LOGS)/$(name).original.log,$(MUTANT_ORIGINAL)/$($(name)_TOP)/bench,$(name))))
-$(foreach name,$(MUTANT_NAMES),$(eval $(call mutant_run,$(MUTANT_LOGS)/$(name).mutant.log,$(MUTANT_COPIES)/$(name)/$($(name)_TOP)/bench,$(name))))
+$(foreach name,$(MUTANT_NAMES),$(eval $(call mutant_run,$(MUTANT_LOGS)/$(name).mutant.log,$(MUTANT_COPIES)/$(call mutant_patch,$(name))/$($(name)_TOP)/bench,$(name))))
 
 MUTANT_RUN_LOGS = $(foreach name,$(MUTANT_NAMES),$(MUTANT_LOGS)/$(name).original.log $(MUTANT_LOGS)/$(name).mutant.log)
 
@@ -148,7 +169,7 @@ mutant-tests-selftest:
 	$(MAKE) --no-print-directory -f $(MUTANT_MAKEFILE) $(MUTANT_ORIGINAL)/rtl.stamp
 	rm -rf $(MUTANT_SELFTEST)
 	mkdir -p $(MUTANT_SELFTEST)/inert $(MUTANT_SELFTEST)/broken
-	for name in $(MUTANT_NAMES); do \
+	for name in $(MUTANT_PATCH_NAMES); do \
 	  file=$$(sed -n 's|^+++ b/||p' $(MUTANT_PATCHES)/$$name.patch); \
 	  mkdir -p $(MUTANT_SELFTEST)/edit/$$(dirname $$file); \
 	  sed '2s/$$/ (copy)/' $(MUTANT_ORIGINAL)/$$file > $(MUTANT_SELFTEST)/edit/$$file; \

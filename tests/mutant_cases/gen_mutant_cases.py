@@ -117,7 +117,133 @@ def low_bound_case():
     return case, files
 
 
-BUILDERS = [low_bound_case]
+# ----------------------------------------------------------------------
+# QP sweep case
+# ----------------------------------------------------------------------
+# One frame for each QP field value from 0 to 63, rate control off, with
+# one tile each. A tile is drawn until its levels change when the entry
+# of its QP in the quantizer's reciprocal table takes any other value of
+# the table or has any one of its 16 bits inverted, and its
+# reconstruction changes when the entry in the dequantizer's scale table
+# takes any other value of the table or has any one of its 15 bits
+# inverted. QP fields above 51 code at QP 51.
+
+QP_FIELDS = 64
+RECIPROCAL_BITS = 16
+SCALE_BITS = 15
+
+# the fault at the reciprocal table's entry for QP 42: the label reads 41,
+# so QP 41 keeps its own entry and QP 42 falls to the default, 181
+FAULT_QP = 42
+FAULT_VALUE = 181
+
+
+@contextmanager
+def table_entry(name, qp, value):
+    original = getattr(model, name)
+    setattr(model, name, original[:qp] + (value,) + original[qp + 1:])
+    try:
+        yield
+    finally:
+        setattr(model, name, original)
+
+
+def entry_alternatives(table, qp, bits):
+    value = table[qp]
+    values = set(table) | {value ^ (1 << bit) for bit in range(bits)}
+    values.discard(value)
+    return sorted(values)
+
+
+def reconstruction(pred, levels, qp):
+    return model.recon(pred, model.idct_row(model.idct_col(
+        model.dequant(levels, qp))))
+
+
+# The levels in raster order are those that the dequantizer reads.
+def table_sensitive(result, tile, curve, settings):
+    qp = result.qp
+    dead_zone = settings.dead_zone
+    levels = model.quant(result.coefficients, qp, dead_zone)
+    for value in entry_alternatives(model.RECIPROCAL, qp, RECIPROCAL_BITS):
+        with table_entry("RECIPROCAL", qp, value):
+            if model.quant(result.coefficients, qp, dead_zone) == levels:
+                return False
+    for value in entry_alternatives(model.SCALE, qp, SCALE_BITS):
+        with table_entry("SCALE", qp, value):
+            if reconstruction(result.pred, levels, qp) == result.rec:
+                return False
+    return True
+
+
+# a residual of one sign with noise on it: large DC levels at every QP
+def shifted(rng, curve):
+    base = gen_cases.uniform_base(rng)
+    pred = model.map_tile(curve, base)
+    offset = rng.choice((-1, 1)) * rng.randrange(500, 4096)
+    amplitude = rng.randrange(50, 2000)
+    src = [p + offset + rng.randrange(-amplitude, amplitude + 1)
+           for p in pred]
+    return base, [model.clip(sample, 0, 4095) for sample in src]
+
+
+SWEEP_CONTENTS = (gen_cases.noise, shifted, gen_cases.near_full_scale)
+
+
+# The dead zone decides which coefficients lie near a step of the
+# quantizer, so it is drawn anew with the tiles until one tile serves.
+def sensitive_tile(case, field, comp, dead_zones=200, tiles=20):
+    selects = [(4 * field + c) % model.CURVES for c in range(4)]
+    curve = case.curves[selects[comp]]
+    qp = min(field, model.QP_LIMIT)
+    for _ in range(dead_zones):
+        settings = model.FrameSettings(
+            curve_sel=sum(select << (8 * c)
+                          for c, select in enumerate(selects)),
+            quant=case.rng.randrange(256),
+            rc_qp=model.rc_qp_register(field, 0, 51, False))
+        for _ in range(tiles):
+            content = case.rng.choice(SWEEP_CONTENTS)
+            base, src = content(case.rng, curve)
+            tile = model.Tile(src, base, comp, False, True)
+            result = model.run_tile(curve, tile, qp, settings.dead_zone)
+            if table_sensitive(result, tile, curve, settings):
+                return base, src, settings
+    raise RuntimeError(f"qp_sweep: no tile found for QP field {field}")
+
+
+def qp_sweep_case():
+    case = gen_cases.Case("qp_sweep", 708, "QP fields 0 to 63, one tile "
+                          "each, every reciprocal and scale entry told from "
+                          "any other table value and from any one bit "
+                          "inverted")
+
+    # rising curves keep the prediction inside the sample range, so that
+    # the reconstruction is seldom clipped
+    for curve in range(model.CURVES):
+        case.curves[curve] = gen_cases.ramp_curve(case.rng)
+    for field in range(QP_FIELDS):
+        comp = field % 4
+        base, src, settings = sensitive_tile(case, field, comp)
+        case.frame(settings)
+        result = case.tile(gen_cases.fixed(base, src), comp=comp,
+                           bits=gen_cases.near_estimate(5),
+                           accept=table_sensitive, tries=1)
+        require(result.qp == min(field, model.QP_LIMIT),
+                f"qp_sweep: frame {field} codes at QP {result.qp}")
+
+    # the fault changes the tile of the frame at QP 42 and no other
+    files = case.files()
+    expected = outputs(case.results)
+    with table_entry("RECIPROCAL", FAULT_QP, FAULT_VALUE):
+        mutated = outputs(model.run_case(case.curves, case.frames))
+    changed = [n for n in range(len(expected)) if mutated[n] != expected[n]]
+    require(changed == [FAULT_QP],
+            f"qp_sweep: the QP {FAULT_QP} fault changes tiles {changed}")
+    return case, files
+
+
+BUILDERS = [low_bound_case, qp_sweep_case]
 
 # ----------------------------------------------------------------------
 # output

@@ -67,11 +67,15 @@ sign-off run records the SHA-256 of every file that it read, and the
 committed ones among them equal e43b8b3's. No file that the layout stages
 read changed after they ran.
 
-Commits after e43b8b3 change only the README, the run records,
+Commits after e43b8b3 change the README, the run records,
 `tb/README.rst` and the documents in `doc/`, which are handed over as they
-stand at the latest commit. No RTL, bench, constraint, flow, view or
-sign-off file changed, and the derivative's bench generator, which reads
-`doc/spec.rst` and `doc/interface.rst`, still writes the committed bench.
+stand at the latest commit, and add the QP sweep: the vector case
+`tests/mutant_cases/qp_sweep` with its generator, the fault patch
+`tests/mutants/quant_reciprocal_42.patch` and two tests in
+`scripts/mutant_tests.mk` (`tb/README.rst`, section 6). No RTL, bench,
+constraint, flow, view or sign-off file changed, and the derivative's
+bench generator, which reads `doc/spec.rst` and `doc/interface.rst`, still
+writes the committed bench.
 
 ## Targets and results: tundra_elenc
 
@@ -182,6 +186,14 @@ Closed, both blocks, ECO 1:
 - The interface specification states the APB reset behaviour
   (section 5.2) and the rules that verification needs on access time,
   `pclk`, `STATUS` sampling, `CAPTURED`, the frame fetch and both resets.
+- QP sweep: the generated case `qp_sweep` codes one tile at each QP field
+  from 0 to 63, each drawn so that its outputs change when its QP's entry
+  of the reciprocal or the scale table takes any other value of the table
+  or has one bit inverted. `make mutant-tests` runs it on the patched RTL
+  of both blocks, where it passes, and on copies whose reciprocal table
+  labels the entry for QP 42 as 41, where it fails on tile 42; the
+  selftest reports inert patches as survivors (`tb/README.rst`,
+  section 6). Both run in CI.
 
 Closed, released block `tundra_elenc` (frozen at release 1.0, handed over
 with ECO 1):
@@ -293,6 +305,13 @@ Open, and weaknesses found, ECO 1:
   `pclk` faster than `core_clk`, so neither the failure nor the bound was
   simulated here. A write that the core had already seen when an APB reset
   cut it takes effect even when it is refused (section 5.2).
+- The ten runs of the locked bench code at QPs 0 to 41, 50 and 51 only, so
+  sign-off's runs, on the RTL and on the synthesized and final netlists,
+  read no entry of the quantizer tables for QPs 42 to 49. Only the QP
+  sweep reads them, on the patched RTL in `make mutant-tests`; no netlist
+  was run on it. Its generator checks each table entry changed alone, to
+  another value of the table or by one bit, and no other change
+  (`tb/README.rst`, section 6).
 
 Open, and weaknesses found, derivative:
 
@@ -431,7 +450,7 @@ targets:
 | `make layout-picture` | `doc/layout.png` from the final database, `doc/layout_x4.png` for the derivative |
 | `make bench-x4-generate`, `make bench-x4-check`, `make bench-x4-selftest` | writes the derivative's bench from the locked one, checks the committed copy, and tests the generator on bad inputs |
 | `make late-qp` | the derivative with its QP three cycles late, with and without the read start hold, built with assertions |
-| `make mutant-tests`, `make mutant-tests-selftest` | the derivative's sign-off mutant survivor 1, patched into a copy of the patched RTL and killed by its own test; the selftest checks that inert patches are reported as survivors |
+| `make mutant-tests`, `make mutant-tests-selftest` | the derivative's sign-off mutant survivor 1 and the reciprocal table fault at QP 42 of both blocks, each patched into a copy of the patched RTL and killed by its own test; the selftest checks that inert patches are reported as survivors |
 | `make mutant-equiv`, `make mutant-equiv-selftest` | survivor 98 proved equivalent on the patched RTL by a SymbiYosys miter; the selftest requires the same miter to fail on the frozen RTL |
 | `make apb-reset-test`, `make apb-reset-test-selftest` | the APB reset bench of `tests/apb_reset` on the patched RTL, and on the frozen RTL, where it must fail |
 | `make constraints-selftest` | the constraint check on a copy of the derivative's constraints with a misnamed register (with `DESIGN=tundra_elenc_x4`) |
