@@ -123,11 +123,14 @@ $(STAMPS)/NETLIST.sum: $(NETLIST)
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # Synthesis runs when its sources change; the flow's own make, which
-# goes by dates, is then told to start afresh.
+# goes by dates, is then told to start afresh. It runs with one job,
+# because its rule names 1_2_yosys.v and 1_2_yosys.sdc as separate
+# targets of one recipe, which a parallel make, as in make ci, would run
+# twice at once on the same files.
 $(NETLIST): $(STAMPS)/SYNTH.sum
 	mkdir -p $(LOGS) $(REPORTS)
 	$(ORFS) clean_synth > /dev/null
-	$(ORFS) synth 2>&1 | tee $(LOGS)/1_synth.log
+	$(ORFS) -j 1 synth 2>&1 | tee $(LOGS)/1_synth.log
 	tclsh scripts/synth_units.tcl $(SYNTH_STAT) > $(REPORTS)/synth_units.txt
 
 .PHONY: synth FORCE
