@@ -72,10 +72,13 @@ Commits after e43b8b3 change the README, the run records,
 stand at the latest commit, and add the QP sweep: the vector case
 `tests/mutant_cases/qp_sweep` with its generator, the fault patch
 `tests/mutants/quant_reciprocal_42.patch` and two tests in
-`scripts/mutant_tests.mk` (`tb/README.rst`, section 6). No RTL, bench,
-constraint, flow, view or sign-off file changed, and the derivative's
-bench generator, which reads `doc/spec.rst` and `doc/interface.rst`, still
-writes the committed bench.
+`scripts/mutant_tests.mk` (`tb/README.rst`, section 6). The Makefile's
+synthesis recipe now runs the flow's make with one job, as the release
+builds ran it, because under the parallel make of `make ci` the flow's
+make started Yosys twice at once on the same files. No RTL, bench,
+constraint, flow script, flow setting, view or sign-off file changed, and
+the derivative's bench generator, which reads `doc/spec.rst` and
+`doc/interface.rst`, still writes the committed bench.
 
 ## Targets and results: tundra_elenc
 
@@ -417,9 +420,9 @@ RTL, the derivative's bench generator check and selftest, `make late-qp`,
 their selftests, for each frozen block the flow through global placement
 with the constraint, floorplan and `signoff --early` checks, the
 derivative's constraint selftest, and `signoff --early` on each ECO's
-synthesis. A dry run of commit e43b8b3 on a clean clone with an empty
-home folder passed in 20 min 28 s, partly beside the derivative's trial
-top selftest (run 22).
+synthesis. A dry run of commit 2c4b688 on a clean clone with an empty
+home folder passed in 17 min 1 s, with nothing else running on the
+machine.
 
 Every target below builds the released block with ECO 1, and with
 `DESIGN=tundra_elenc_x4` the derivative with ECO 1, in folders of their
